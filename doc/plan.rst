@@ -1,0 +1,430 @@
+mmvd: specification
+===================
+
+mmvd is the merge-with-motion-vector-difference (MMVD) refinement array of a VVC encoder core. For each
+B-frame coding unit (CU) of 8x8 to 16x16 luma samples it takes two merge candidates, evaluates 32 offsets around
+each (four directions by eight distances), and returns the offset of lowest cost. Eight encoder cores of the
+transcoding chip carry one array each. The array is one flat block on ASAP7, clocked at 1.188 GHz (twice the
+594 MHz pixel clock of 4Kp60), with about 50,000 standard cells and 20 SRAM macros.
+
+This page is the specification: the function, the memories and their layouts, the schedule, the units, the
+clocks and resets, and the floorplan. What the ports and registers show is in doc/interface.rst, and the
+reference model in model/ follows both to the bit.
+
+Function
+--------
+
+Offsets
+~~~~~~~
+
+An offset is a direction ``dir`` and a distance ``dist``, each giving an offset ``o`` in quarter samples:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``dir``
+     - 0
+     - 1
+     - 2
+     - 3
+   * - offset
+     - (+d, 0)
+     - (-d, 0)
+     - (0, +d)
+     - (0, -d)
+
+with d = 1 << ``dist`` quarter samples, so distances 0 to 7 are 1/4, 1/2, 1, 2, 4, 8, 16 and 32 samples. The
+offset's index is ``base`` x 32 + ``dist`` x 4 + ``dir``, where ``base`` is the candidate (0 or 1).
+
+The offset applies to the candidate's lists as follows. A uni-predicted candidate adds ``o`` to its one list. A
+bi-predicted candidate adds ``o`` to list 0, and to list 1 it adds ``-o`` (mirrored) or, when ``scaled`` is set,
+each component scaled by the descriptor's ratio::
+
+    o1 = (o0 * ratio + 128) >>> 8
+
+where ``>>>`` is an arithmetic shift (rounding toward minus infinity after adding one half). For example the
+ratio -85 (about -1/3) turns o0 = 4 (one sample) into o1 = -1, and o0 = -128 into 42.
+
+Phase and integer offset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each list and axis, with ``p`` the list's motion-vector phase (mv & 3) and ``o`` the offset on that axis,
+the block is predicted at phase (p + o) & 3 from the integer position i = (p + o) >>> 2 relative to the motion
+vector's integer position. i lies in -32 to 32. The offset is whole on a list when o is a multiple of 4: the
+phase is then the base phase p, and i = o / 4.
+
+Interpolation
+~~~~~~~~~~~~~
+
+The prediction of a block of W x H samples at phase (px, py) and integer position (ix, iy) is separable. With
+``ref(x, y)`` the window sample at column x + 35 and row y + 35 (doc/interface.rst, Reference fill) and the
+taps
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - taps c[0..7]
+   * - 0
+     - 0, 0, 0, 64, 0, 0, 0, 0
+   * - 1
+     - -1, 4, -10, 58, 17, -5, 1, 0
+   * - 2
+     - -1, 4, -11, 40, 40, -11, 4, -1
+   * - 3
+     - 0, 1, -5, 17, 58, -10, 4, -1
+
+the horizontal pass gives, for rows y = iy - 3 to iy + H + 3 and columns x = ix to ix + W - 1,
+
+    h(x, y) = (sum over k of c_px[k] * ref(x - 3 + k, y)) >>> 2
+
+and the vertical pass gives, for rows y = iy to iy + H - 1,
+
+    v(x, y) = (sum over k of c_py[k] * h(x, y - 3 + k)) >>> 6
+
+h and v are 16-bit signed (h lies in -4,092 to 20,460 and v in -13,299 to 29,667). At phase (0, 0), v = 16 x ref.
+This is the VVC luma interpolation for 10-bit samples at quarter positions, at its 14-bit intermediate precision.
+The filter always runs both passes, so a block whose phase is (0, 0) is the same whatever path computed it.
+
+Averaging
+~~~~~~~~~
+
+A bi-predicted offset gives pred = clip((v0 + v1 + 16) >>> 5) and a uni-predicted one pred = clip((v + 8) >>> 4),
+where clip limits to 0 to 1023.
+
+SATD
+~~~~
+
+The residual is r = pred - org, the original block's sample. For each 8x8 block of the CU (four in a 16x16,
+two in 16x8 and 8x16, one in 8x8), C = H8 R H8 with H8 the 8-point Hadamard matrix (entries +1 and -1,
+unnormalized), and the block's value is (sum of abs(C) + 2) >> 2. The SATD of an offset is the sum over its blocks,
+at most 22 bits.
+
+Cost and selection
+~~~~~~~~~~~~~~~~~~
+
+    cost = satd + (lambda_enable ? (lambda * rate[base * 8 + dist] + 128) >> 8 : 0)
+
+with lambda, rate and lambda_enable from the register ring (doc/interface.rst, Register ring). cost is at most
+23 bits and is returned in 24. The winner is the offset of lowest cost among those of base 0 and, when
+``base1_enable`` is set, those of base 1. Equal costs go to the smaller index, which is the order base, then
+distance, then direction. The result is therefore a function of the samples and the configuration alone,
+independent of lane order, bank conflicts and stalls, and the model predicts it exactly.
+
+A refused descriptor (doc/interface.rst, Descriptor) gives index 0, cost 0xFFFFFF and the error bit.
+
+Memories
+--------
+
+Eighteen 256x64 banks (``fakeram_256x64``) and two 128x64 banks (``fakeram7_128x64``) are single-port, one
+access a cycle, with read data one cycle after the access. We give both our own simulation models, in which a
+write replaces the word: the kit's 256x64 model ORs a write into the old word, and the 128x64 ships none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - banks
+     - number
+     - content
+     - words used of each bank
+   * - 0 to 5
+     - reference set 0
+     - one candidate's list 0 window in banks 0 to 2, list 1 in 3 to 5
+     - 243 of 256
+   * - 6 to 11
+     - reference set 1
+     - as set 0
+     - 243 of 256
+   * - 12 to 17
+     - filtered
+     - base-phase samples of the current candidate, list 0 in 12 to 14, list 1 in 15 to 17
+     - 240 of 256
+   * - original 0, 1
+     - 128x64
+     - one CU's original rows each, ping-pong
+     - 48 of 128
+
+Candidate k (counted from reset over both candidates of every CU) uses reference set k mod 2, and CU m uses
+original bank m mod 2.
+
+Reference layout
+~~~~~~~~~~~~~~~~
+
+Window row r, word k of list L in set s is in bank 6s + 3L + (r + k) mod 3 at address
+
+* 2r + (k - 5) / 3 for r from 0 to 31,
+* 64 + 5(r - 32) + k / 3 for r from 32 to 54,
+* 179 + 2(r - 55) + (k - 5) / 3 for r from 55 to 86,
+
+with integer division. A row's words fall on the three banks in turn, so two lanes that collide once fall out of
+step.
+
+Filtered layout
+~~~~~~~~~~~~~~~
+
+Base-phase samples are stored at their 16-bit intermediate value v, four to a word (sample i of a word in bits
+16i + 15 to 16i). Filtered row f = y + 32 and word w = (x + 32) / 4 cover the cross of a 16x16 block's
+base-phase output: rows f from 32 to 47 with words 0 to 19 (80 columns), and the other rows f from 0 to 79 with
+words 8 to 11 (16 columns). Row f, word w of list L is in bank 12 + 3L + (f + w) mod 3 at address
+
+* 2f + (w - 8) / 3 for f from 0 to 31,
+* 64 + 7(f - 32) + w / 3 for f from 32 to 47,
+* 176 + 2(f - 48) + (w - 8) / 3 for f from 48 to 79.
+
+Original rows
+~~~~~~~~~~~~~
+
+Row y of the original block is kept as words 3y, 3y + 1 and 3y + 2 of its bank, holding samples 0 to 5, 6 to 11
+and 12 to 15 at ten bits each. Each lane's SATD context needs every original sample once per offset, far more than
+one single-port bank can give, so the cost tree keeps two register copies of the original block, one for each CU
+slot. The bank is the staging buffer: a CU's rows are written there as they arrive and copied into the free
+register copy before the CU's first block reaches the tree.
+
+Jobs and schedule
+-----------------
+
+The sequencer turns each candidate into jobs, and each job runs on one lane (two for a pair). Base tiles always
+cover the cross of a 16x16 block, so a smaller CU does the same base-phase work and uses part of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - job
+     - lanes
+     - reads
+     - writes
+   * - 1
+     - base tile of one list at (tx, ty), one of (0, 0), (+-16, 0), (+-32, 0), (0, +-16), (0, +-32); 9 a list
+       used
+     - 1
+     - 23 window rows of 4 or 5 words
+     - 16 rows of 4 filtered words
+   * - 2
+     - distances 0 and 1 (8 offsets), both lists filtered from the reference set, including a list 1 offset that
+       is whole after scaling
+     - 2 when bi-predicted (a pair), 1 when uni-predicted
+     - H + 7 rows of 4 or 5 window words a lane
+     - none
+   * - 3
+     - distances 2 to 7 (24 offsets): list 0 copied from the filtered banks, list 1 copied when whole, else
+       filtered from the reference set
+     - 1
+     - H rows of 4 or 5 filtered words a copied list, H + 7 rows of window words a filtered list
+     - none
+
+A lane that evaluates an offset with one filtered list reads the copied list's row between its filter rows and
+holds it for the average. A pair is two lanes, each filtering one list, whose rows meet in the primary lane's
+two-row buffer. The SATD tree is shared, with one context (a band of eight rows) a lane.
+
+The sequencer dispatches at most one job a cycle, to the lowest-numbered lane that can take it (a pair to the two
+lowest). A lane takes its next job as soon as it has issued the last read of the one before. The sequencer keeps a
+current and a next candidate and picks, in this order, the first job that may start:
+
+1. the current candidate's step-1 tiles, once its set is filled and the previous candidate's last copy read
+   has been granted;
+2. the current candidate's step-2 offsets;
+3. the current candidate's step-3 offsets, once all its step-1 writes have been granted;
+4. the next candidate's step-2 offsets, once its set is filled and its CU slot is open.
+
+When the current candidate has dispatched its last job, the next one becomes current. A candidate's set is
+released when every job of it that reads the set has had its last read granted, which includes the step-3
+filtering of a scaled list 1.
+
+Cycle count
+~~~~~~~~~~~
+
+A base tile reads 23 rows of 4 or 5 words (the nine positions average 4.8) and writes in its own slot, about 110
+cycles. A filtered 16x16 list takes about 107 cycles, a copied one about 72. Per bi-predicted 16x16 candidate
+the worst case is a scaled list 1 whose 24 step-3 offsets are all fractional, as at the ratio -1/3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - work
+     - lane cycles
+   * - 18 base tiles
+     - 1,980
+   * - 8 pairs in step 2 (2 x 107)
+     - 1,712
+   * - 24 offsets with one list filtered and one copied (about 180)
+     - 4,320
+   * - a candidate
+     - 8,012
+   * - a CU
+     - 16,024
+
+A mirrored candidate needs about 7,300, and a ratio near 0.9 (20 fractional step-3 offsets) about 7,900.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes
+     - ideal cycles a CU
+     - target (24,000 / lanes)
+     - margin for conflicts, waits and bubbles
+   * - 3
+     - 5,341
+     - 8,000
+     - 33%
+   * - 4
+     - 4,006
+     - 6,000
+     - 33%
+   * - 5
+     - 3,205
+     - 4,800
+     - 33%
+
+The other shared resources stay below the lanes at every count: the SATD tree takes 8 cycles an 8x8 block (2,048
+a CU), the fill writer one word a cycle (2,660 a CU), and the original rows 96 accesses a CU. The margin takes the
+wait of step 3 on the last base tiles (about one tile a candidate), bank conflicts and the lanes' pipeline.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module(s)
+     - job
+   * - input stages
+     - ``mmvd_desc_in``, ``mmvd_fill_in``, ``mmvd_org_in`` (each a ``mmvd_skid``)
+     - two-entry skid buffers at the pins
+   * - sequencer
+     - ``mmvd_seq``
+     - CU slots, candidates, sets, the job order and its dependences
+   * - offset and address generation
+     - ``mmvd_offset_gen``
+     - the offsets of both lists, their phases and integer positions, for each job
+   * - bank arbiter and read crossbars
+     - ``mmvd_bank_arb``, ``mmvd_grant``, ``mmvd_rd_xbar``
+     - conflict check, priority and registered bank addresses in one cycle; read data back to the lanes
+   * - interpolation lanes
+     - ``mmvd_lane`` x LANES, with ``mmvd_hfilt``, ``mmvd_vfilt`` and ``mmvd_biavg``
+     - address walk, filters, copies, averaging
+   * - SATD
+     - ``mmvd_satd``
+     - a context a lane, the original copies, the shared Hadamard tree
+   * - cost and result
+     - ``mmvd_cost``, ``mmvd_res_out``
+     - cost, minimum with the index tie-break, results in order
+   * - writers
+     - ``mmvd_fill_wr``, ``mmvd_org_wr``
+     - reference windows into the idle set; original rows into their bank and then into the tree's copy
+   * - register ring
+     - ``mmvd_ring``, ``mmvd_cfg_sync``
+     - the chain and holding register on ``ring_clk``; the core's copy by a four-phase handshake
+   * - wrappers
+     - ``mmvd_sram_256x64``, ``mmvd_sram_128x64``, ``mmvd_clock_gate``, ``mmvd_sync``, ``mmvd_reset_sync``
+     - macros with their clock gates, ICG cells with test enable, two-flop synchronizers, reset synchronizers
+
+Lanes and the arbiter
+~~~~~~~~~~~~~~~~~~~~~
+
+Each cycle a lane presents at most one read request (bank 0 to 17 and address) and one write request (filtered
+bank and address, with data) from registers. The grant logic checks every bank's requesters, applies the fixed
+order (fill, then lanes' writes in lane order, then lanes' reads in lane order), loads each bank's address, enable
+and write-data registers, and returns the grants, all in one cycle. A refused request stays in its register and is
+presented again. This loop (request register, conflict check, priority, bank address register and the lane's
+choice of its next request) is the block's timing-critical path and must keep 150 ps of setup slack.
+
+Read data reaches the lane five cycles after the grant: the SRAM reads in the next cycle, its output is registered
+in the bank output register, then in a register of the set's 6:1 mux at the set's inner end (so each set sends
+LANES x 64 bits and not 6 x 64 into the elbow), then in the lane's 3:1 mux register. A lane tracks its reads by
+credits, so that it never has more words in flight than its input buffer holds, and every returned word carries
+the tag that the lane gave its request.
+
+A lane runs these stages, each able to stall:
+
+* row assembly: collects the 4 or 5 window words of a filter row, or the filtered words of a copy row;
+* ``mmvd_hfilt``: four outputs a cycle, two pipeline stages;
+* a seven-row buffer of horizontal output (16 columns of 16 bits), and ``mmvd_vfilt``: four outputs a cycle, two
+  pipeline stages;
+* the copy row (16 samples of 16 bits) and, for a pair's primary, the two-row buffer fed by its secondary;
+* ``mmvd_biavg``: rounding to 10 bits;
+* a base tile's write queue toward the filtered banks, or the row toward the lane's SATD context.
+
+SATD and cost
+~~~~~~~~~~~~~
+
+A context holds eight rows of 10-bit predictions for its lane. When a band is complete the tree takes it, one
+8x8 block at a time: in each of 8 cycles one column of predictions and of the original copy gives eight residuals
+and their vertical 8-point transform, stored in a transpose buffer; in the next 8 cycles each row gets the
+horizontal transform, absolute values and a sum. Two transpose buffers let a block enter while the one before is
+summed. The lane's next band waits until the tree has read the context. When an offset's last block is summed the
+cost unit adds the rate term and keeps the minimum of the CU's slot. The configuration of a CU is latched in its
+slot when its descriptor is taken. A CU's result leaves when all 64 offsets have been counted, in CU order.
+
+Register ring
+~~~~~~~~~~~~~
+
+The ring side (``mmvd_ring``) holds the 146-bit chain, the holding register and the side of the transfer that
+runs on ``ring_clk``. Its states are: after reset, wait until the core's acknowledge is low, then load the holding
+register from the chain; idle; a transfer with the request high until the acknowledge is seen; and the end of the
+transfer until the acknowledge is low again. An update while not idle sets a pending flag, which is served on the
+return to idle. The core side (``mmvd_cfg_sync``) synchronizes the request, copies the holding register into the
+active configuration and raises its acknowledge in the same edge, and lowers it when the request is gone. After a
+core reset it raises a want signal, which makes the ring side start a transfer without reloading the holding
+register. The copy is a qualified crossing: the holding register is stable while the request is high.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` has one tree from its south pin. The SRAM clock pins, each behind its own clock gate enabled by the
+bank's access, are taken off the macro tree and hung on the register tree after the tree is built. Port registers
+are kept in balanced leaves, because sign-off holds their arrival within 5% of the period of the mean. Clock gates
+(``mmvd_clock_gate``) sit on each lane, each SATD context, each SRAM and the bank output registers, with the test
+enable on ``scan_en``. The ring domain is small and has its own tree.
+
+Each reset goes through ``mmvd_reset_sync``, three plain flip-flops on its clock, for assertion and release.
+The ready registers and ``res_valid`` are cleared from the second stage and all other logic from the third, so
+every port stops taking beats one edge before the logic behind it is cleared. No ASAP7 scan flip-flop has an
+asynchronous reset, so every register is reset synchronously. The crossings are the reset inputs, the
+handshake's request and acknowledge (two-flop ``mmvd_sync``), and the holding register, qualified by the request.
+
+Scan flip-flops (SDFH) are swapped in after the floorplan and stitched by location after a first global
+placement into 16 chains: 0 to 14 on ``clk``, 15 on ``ring_clk``. No chain ends on a synchronizer's first stage.
+
+Timing budgets
+--------------
+
+At SS, 0.63 V and 100 C the period is 841.7 ps, with 25 ps of setup uncertainty and 5% derate on cells and nets
+(10% on the macros, whose views are typical only: clock to output 218 ps, setup and hold 50 ps). An SRAM output
+is registered before any crossbar logic, about 240 ps after the edge. The grant loop sits in one compact region
+with wires under 40 um and must close revision A0 with 150 ps of setup slack, which the B0 change of priority
+will use. The registered bank addresses then have a whole cycle to reach the banks. Inputs are registered at the
+pin, so a fill input has about 355 ps from pin to register, a descriptor 475 ps and an original row 435 ps.
+Outputs leave from registers beside their pins. ``res_ready`` drives the hold of the result register directly,
+with about 437 ps for its logic. An 8-tap filter is two pipeline stages.
+
+Size
+----
+
+The sizing parameter ``LANES`` in ``mmvd_pkg`` takes 3 to 5; the first synthesis counts cells and flip-flops
+by unit, and ``LANES`` is set to come nearest 50,000 cells among the counts whose cycle budget holds. The
+outline follows from the measured area (section Floorplan).
+
+Floorplan
+---------
+
+The die is an L: a W x H rectangle (W = 1.2 H) less its north-east quarter, where the motion-search window
+buffer of the core sits. Utilization is (standard cells + macros) / (area of the L), 46%, which leaves tracks
+for the crossbars. The 18 256x64 banks wrap around the notch: west of it a 4 x 3 array (set 0 in the upper rows,
+the filtered banks in the lower), pin edges facing west onto channels; south of it set 1 as a row of six banks
+in back-to-back pairs whose pin channels open south. Lanes, arbiter and crossbars sit in the elbow south-west of
+the inner corner, with the lanes spread along the south band; each set's first read mux and register sit at the
+set's inner end. Fill input and writer are on the west edge (upper half), descriptor input, sequencer and offset
+generation on the west edge (lower half), bi-average, SATD, cost, result and the two 128x64 banks in the south band
+east of the elbow, and ring and scan logic under the north pins. Buses cross the banks on M5 to M7. Macros stand
+upright (R0 or MY) with their pins on M4, and halos leave room for about five hold buffers an SRAM input.
+
+Power
+-----
+
+Rails on M1 and M2, straps on M5 and M6 over the whole L and over the macros, and a mesh on M7, M8 and M9
+(signals stop at M7). Each bank counts its Liberty energy (1.345 pJ a clock edge, hence the clock gate on every
+SRAM) plus the specification's 2.5 mW a 256x64 and 1.5 mW a 128x64 bank. The block is fed from the chip's bump
+array, a VDD and a VSS bump every 50 um on each rail (offset by 25 um), each modelled as the M9 strap points under a
+16 um pad. The static drop limit is 3% a rail (21 mV at 0.7 V).
