@@ -112,4 +112,4 @@ named by their plusargs in design.json; cases are folders of tests/cases/.
      - high
      - Step 2 always filters both lists from the reference set, whole or not; copies happen only in step 3
        (plan, Jobs and schedule).
-     - ``case=mix`` (a candidate at ratio 64)
+     - ``case=mix`` (ratios 128 and +-1, whose list-1 quarter-sample offsets round to zero)

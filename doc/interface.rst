@@ -166,7 +166,7 @@ is sent:
 * rows 0 to 31 and 55 to 86 (the vertical arm), words 5 to 9 of each row.
 
 A window word k holds columns 6k to 6k + 5, sample 6k + i in bits 10i + 9 to 10i, unsigned 10-bit; bits 63:60
-are not read. A list is sent row by row from row 0, the words of a row in increasing k, 665 words in all.
+are not read, nor are samples 3 to 5 of word 14 (columns 87 to 89). A list is sent row by row from row 0, the words of a row in increasing k, 665 words in all.
 The words go four to a beat, the first in ``fill_data[63:0]`` and the fourth in ``fill_data[255:192]``. The last
 beat of a list carries one word in bits 63:0, and its other three words are not read. The window is the same for
 every CU size, so a smaller CU leaves part of it unused. The fetch unit sends both lists for every candidate,

@@ -38,12 +38,13 @@ offset's index is ``base`` x 32 + ``dist`` x 4 + ``dir``, where ``base`` is the 
 
 The offset applies to the candidate's lists as follows. A uni-predicted candidate adds ``o`` to its one list. A
 bi-predicted candidate adds ``o`` to list 0, and to list 1 it adds ``-o`` (mirrored) or, when ``scaled`` is set,
-each component scaled by the descriptor's ratio::
+each component scaled by the descriptor's ratio as VVC scales a motion vector difference::
 
-    o1 = (o0 * ratio + 128) >>> 8
+    s  = o0 * ratio
+    o1 = (s + 128 - (s >= 0)) >>> 8
 
-where ``>>>`` is an arithmetic shift (rounding toward minus infinity after adding one half). For example the
-ratio -85 (about -1/3) turns o0 = 4 (one sample) into o1 = -1, and o0 = -128 into 42.
+where ``>>>`` is an arithmetic shift. This rounds to the nearest quarter sample with halves toward zero. For
+example the ratio -85 (about -1/3) turns o0 = 4 (one sample) into o1 = -1, and o0 = -128 into 42.
 
 Phase and integer offset
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -82,7 +83,9 @@ and the vertical pass gives, for rows y = iy to iy + H - 1,
 
     v(x, y) = (sum over k of c_py[k] * h(x, y - 3 + k)) >>> 6
 
-h and v are 16-bit signed (h lies in -4,092 to 20,460 and v in -13,299 to 29,667). At phase (0, 0), v = 16 x ref.
+h lies in -6,138 to 22,506 and fits 16 bits signed. v lies in -16,880 to 33,247, so, as in VVC practice, it is
+kept as v - 8192 (-25,072 to 25,055) in 16 bits wherever it is stored or passed on: in the filtered banks, the
+copy row and the pair rows. At phase (0, 0), v = 16 x ref.
 This is the VVC luma interpolation for 10-bit samples at quarter positions, at its 14-bit intermediate precision.
 The filter always runs both passes, so a block whose phase is (0, 0) is the same whatever path computed it.
 
@@ -162,7 +165,7 @@ step.
 Filtered layout
 ~~~~~~~~~~~~~~~
 
-Base-phase samples are stored at their 16-bit intermediate value v, four to a word (sample i of a word in bits
+Base-phase samples are stored as v - 8192 in 16 bits, four to a word (sample i of a word in bits
 16i + 15 to 16i). Filtered row f = y + 32 and word w = (x + 32) / 4 cover the cross of a 16x16 block's
 base-phase output: rows f from 32 to 47 with words 0 to 19 (80 columns), and the other rows f from 0 to 79 with
 words 8 to 11 (16 columns). Row f, word w of list L is in bank 12 + 3L + (f + w) mod 3 at address
