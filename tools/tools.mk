@@ -1,0 +1,12 @@
+# Tools that run the flow's steps; see tools/README.rst
+
+SYNTHESIS_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+
+# Synthesis: tools/synth.tcl OUT_DIR FILE_LIST SDC [counts]
+SYNTHESIZE = $(SYNTHESIS_TOOL) $(TOOLS_DIR)/synth.tcl
+
+# Layout: the flow's Tcl scripts, in OpenROAD's commands
+LAYOUT = $(LAYOUT_TOOL) -exit
+
+TOOL_VERSIONS = $(shell $(SYNTHESIS_TOOL) --version 2>/dev/null | head -1; $(LAYOUT_TOOL) -version 2>/dev/null | head -1)
