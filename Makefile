@@ -1,0 +1,112 @@
+# mmvd_top: synthesis, floorplan and placement
+
+TOP := mmvd_top
+BUILD ?= build/flow
+THREADS ?= 8
+TOOLS_DIR := $(CURDIR)/tools
+FLOW_DIR := $(CURDIR)/flow
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME FLOW_DIR THREADS
+
+include tools/tools.mk
+
+# Sources: rtl/files.f, else design.json
+RTL_FILES ?= $(shell sed -e 's/\#.*//' rtl/files.f 2>/dev/null || \
+                     python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+# The standard cell area that sizes the outline; empty takes the netlist's
+CELL_AREA ?=
+
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+SYNTH_DIR := $(BUILD)/synth
+FLOORPLAN_DIR := $(BUILD)/floorplan
+PLACE_DIR := $(BUILD)/place
+
+.PHONY: all synth counts floorplan place picture check check-selftest early clean FORCE
+.DELETE_ON_ERROR:
+
+all: place picture check
+
+# Each stage runs again only when the content of its inputs changes. A stage's key file
+# holds the hashes of its inputs and settings, and is rewritten only when these differ.
+define content_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) | sed 's/ .*\// /'; echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# Synthesis
+$(SYNTH_DIR)/inputs.key: $(RTL_FILES) FORCE
+	$(call content_key,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC),$(TOP) $(RTL_FILES) $(TOOL_VERSIONS))
+
+$(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/inputs.key
+	@test -n "$(RTL_FILES)" || { echo "synthesis: no sources (design.json, rtl/files.f or RTL_FILES)"; exit 1; }
+	printf '%s\n' $(abspath $(RTL_FILES)) > $(SYNTH_DIR)/files.txt
+	cd $(SYNTH_DIR) && /usr/bin/time -f 'synthesis: %e s wall, %M kB' $(SYNTHESIZE) . files.txt $(CURDIR)/$(FUNC_SDC) > synth.log 2>&1 || { tail -20 synth.log; exit 1; }
+	@grep -h -E 'FLOW-040' $(SYNTH_DIR)/synth.log || true
+
+synth: $(SYNTH_DIR)/synth.v
+
+# Cells and flip-flops by unit, from a build that groups the flat netlist's cells by module
+$(SYNTH_DIR)/counts.txt: $(SYNTH_DIR)/synth.v $(FLOW_DIR)/unit_counts.tcl
+	mkdir -p $(SYNTH_DIR)/units
+	printf '%s\n' $(abspath $(RTL_FILES)) > $(SYNTH_DIR)/units/files.txt
+	cd $(SYNTH_DIR)/units && $(SYNTHESIZE) . files.txt $(CURDIR)/$(FUNC_SDC) units > synth.log 2>&1 || { tail -20 synth.log; exit 1; }
+	cd $(SYNTH_DIR)/units && NETLIST=synth.v COUNTS=../counts.txt $(LAYOUT) $(FLOW_DIR)/unit_counts.tcl > counts.log 2>&1 || { tail -20 counts.log; exit 1; }
+	@{ echo; echo "flat build of the flow (synth.v):"; grep -E '^(cells|registers|area) ' $(SYNTH_DIR)/results.txt; } >> $@
+	@cat $@
+
+counts: $(SYNTH_DIR)/counts.txt
+
+# Floorplan, pins, taps, power grid and scan cells
+FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_DIR)/,setup.tcl checks.tcl constraints.tcl floorplan.tcl pins.tcl power_grid.tcl scan_swap.tcl)
+$(FLOORPLAN_DIR)/inputs.key: $(SYNTH_DIR)/synth.v FORCE
+	$(call content_key,$(SYNTH_DIR)/synth.v $(FLOORPLAN_SCRIPTS) $(FUNC_SDC),cell_area=$(CELL_AREA) $(TOOL_VERSIONS))
+
+$(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.key
+	cd $(FLOORPLAN_DIR) && NETLIST=$(abspath $(SYNTH_DIR))/synth.v SDC_FILE=$(CURDIR)/$(FUNC_SDC) CELL_AREA=$(CELL_AREA) STAGE_DIR=. \
+	  /usr/bin/time -f 'floorplan: %e s wall, %M kB' $(LAYOUT) $(FLOW_DIR)/floorplan.tcl > floorplan.log 2>&1 || { tail -20 floorplan.log; exit 1; }
+	@grep -h '^floorplan:\|^scan:' $(FLOORPLAN_DIR)/floorplan.log
+
+floorplan: $(FLOORPLAN_DIR)/floorplan.odb
+
+# Placement with scan chains, repair and timing at the slow corner
+PLACE_SCRIPTS := $(addprefix $(FLOW_DIR)/,setup.tcl checks.tcl constraints.tcl place.tcl scan_stitch.tcl)
+$(PLACE_DIR)/inputs.key: $(FLOORPLAN_DIR)/floorplan.odb FORCE
+	$(call content_key,$(FLOORPLAN_DIR)/floorplan.odb $(PLACE_SCRIPTS) $(FUNC_SDC),$(TOOL_VERSIONS))
+
+$(PLACE_DIR)/placed.odb: $(PLACE_DIR)/inputs.key
+	cd $(PLACE_DIR) && FLOORPLAN_DB=$(abspath $(FLOORPLAN_DIR))/floorplan.odb SDC_FILE=$(CURDIR)/$(FUNC_SDC) STAGE_DIR=. \
+	  /usr/bin/time -f 'place: %e s wall, %M kB' $(LAYOUT) $(FLOW_DIR)/place.tcl > place.log 2>&1 || { tail -20 place.log; exit 1; }
+	@grep -h '^place:\|^scan: chain 15' $(PLACE_DIR)/place.log
+
+$(PLACE_DIR)/placed.def: $(PLACE_DIR)/placed.odb
+
+place: $(PLACE_DIR)/placed.odb
+
+# Picture of the placed layout
+$(PLACE_DIR)/placed.png: $(PLACE_DIR)/placed.def $(FLOW_DIR)/picture.tcl
+	cd $(PLACE_DIR) && QT_QPA_PLATFORM=offscreen DEF=placed.def PICTURE=placed.png PICTURE_RESOLUTION=0.25 \
+	  openroad -exit $(FLOW_DIR)/picture.tcl > picture.log 2>&1 || { tail -20 picture.log; exit 1; }
+
+picture: $(PLACE_DIR)/placed.png
+
+# Floorplan and scan targets held against the placed layout
+check: $(PLACE_DIR)/placed.def
+	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/placed.def --flow $(FLOW_DIR) --report $(PLACE_DIR)/check_floorplan.txt
+
+# Constraints and taps of the placed layout, as sign-off reads them
+early: $(PLACE_DIR)/placed.def
+	signoff run signoff/mmvd.toml --early $(PLACE_DIR)/placed.def --out $(BUILD)/early
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(BUILD)/early
+
+# The check must fail on a layout with one SRAM turned on its side
+check-selftest: $(PLACE_DIR)/placed.def
+	mkdir -p $(BUILD)/check_selftest
+	awk '!done && /fakeram_256x64 \+ FIXED/ { sub(/\) N ;/, ") E ;"); done = 1 } { print }' $< > $(BUILD)/check_selftest/turned.def
+	if python3 scripts/check_floorplan.py --def $(BUILD)/check_selftest/turned.def --flow $(FLOW_DIR) \
+	    --report $(BUILD)/check_selftest/check_floorplan.txt; then \
+	  echo "check_floorplan passed a turned macro"; exit 1; fi
+	grep '^FAIL macro orientation' $(BUILD)/check_selftest/check_floorplan.txt

@@ -1,0 +1,143 @@
+# Scan chains by location: 0 to 14 on clk in strips from west to east, 15 through the ring domain.
+# A chain never ends on the first stage of a synchronizer, whose output would then leave the block.
+
+set core_chains 15
+
+# Clock port behind a clock pin, through gates and buffers
+proc clock_port {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq ""} { return "" }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Flip-flops and ports in the fan-in of a net, through a few gates
+proc net_sources {net depth} {
+  if {$net eq "NULL"} { return {} }
+  set found {}
+  foreach bterm [$net getBTerms] { lappend found port:[$bterm getName] }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set cell [$iterm getInst]
+    if {[string match SDFH* [[$cell getMaster] getName]]} {
+      lappend found $cell
+    } elseif {$depth > 0} {
+      foreach input [$cell getITerms] {
+        if {[$input isInputSignal]} { lappend found {*}[net_sources [$input getNet] [expr {$depth - 1}]] }
+      }
+    }
+  }
+  return $found
+}
+
+set domains [dict create clk {} ring_clk {}]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set port [clock_port [[$inst findITerm CLK] getNet]]
+  if {![dict exists $domains $port]} { error "scan: [$inst getName] is clocked from '$port'" }
+  dict lappend domains $port $inst
+  dict set domain_of $inst $port
+}
+
+# First stages: flip-flops loaded from the other domain or from a reset port, within three gates
+set first_stages [dict create]
+foreach {port cells} $domains {
+  foreach inst $cells {
+    foreach source [net_sources [[$inst findITerm D] getNet] 3] {
+      if {[string match port:*rst_n $source] ||
+          (![string match port:* $source] && [dict exists $domain_of $source] && [dict get $domain_of $source] ne $port)} {
+        dict set first_stages $inst 1
+      }
+    }
+  }
+}
+
+puts "scan: [dict size $first_stages] synchronizer first stages kept off the chain ends"
+
+proc location {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Core flip-flops: strips of equal count from west to east. Each chain runs down the west half
+# of its strip and back up the east half, so that both its ends face the scan pins on the north edge.
+set core_cells [lsort -integer -index 1 [lmap inst [dict get $domains clk] { list $inst {*}[location $inst] }]]
+set count [llength $core_cells]
+set chains {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set first [expr {$chain * $count / $core_chains}]
+  set last [expr {($chain + 1) * $count / $core_chains - 1}]
+  set middle [expr {($first + $last) / 2}]
+  set down [lsort -integer -decreasing -index 2 [lrange $core_cells $first $middle]]
+  set up [lsort -integer -index 2 [lrange $core_cells [expr {$middle + 1}] $last]]
+  lappend chains [lmap entry [concat $down $up] { lindex $entry 0 }]
+}
+set ring_cells [lsort -integer -index 2 [lmap inst [dict get $domains ring_clk] { list $inst {*}[location $inst] }]]
+lappend chains [lmap entry $ring_cells { lindex $entry 0 }]
+
+set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set chain 0
+foreach cells $chains {
+  if {[llength $cells] == 0} { error "scan: chain $chain is empty" }
+  # Move a synchronizer's first stage off the end of the chain
+  for {set tries 0} {[dict exists $first_stages [lindex $cells end]] && $tries < [llength $cells]} {incr tries} {
+    set cells [linsert [lrange $cells 0 end-1] end-1 [lindex $cells end]]
+  }
+  if {[dict exists $first_stages [lindex $cells end]]} { error "scan: chain $chain holds only first stages" }
+
+  set scan_in [$block findNet "scan_in\\\[$chain\\\]"]
+  if {$scan_in eq "NULL"} { set scan_in [$block findNet "scan_in\[$chain\]"] }
+  set previous $scan_in
+  foreach inst $cells {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan_out"]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+
+  # The scan output port keeps its buffer, now fed from the chain
+  set scan_out [$block findNet "scan_out\\\[$chain\\\]"]
+  if {$scan_out eq "NULL"} { set scan_out [$block findNet "scan_out\[$chain\]"] }
+  set driver ""
+  foreach iterm [$scan_out getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+  if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set tied [[[$driver getInst] findITerm A] getNet]
+    [[$driver getInst] findITerm A] connect $previous
+  } else {
+    if {$driver ne ""} { set tied [$driver getNet]; $driver disconnect }
+    set port_buffer [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
+    [$port_buffer findITerm A] connect $previous
+    [$port_buffer findITerm Y] connect $scan_out
+    set location [location [lindex $cells end]]
+    $port_buffer setLocation {*}$location
+    $port_buffer setPlacementStatus PLACED
+  }
+  puts "scan: chain $chain holds [llength $cells] cells"
+  incr chain
+}
+
+# Tie cells left without loads go
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set loads [expr {$loads + [llength [[$iterm getNet] getITerms]] - 1 + [llength [[$iterm getNet] getBTerms]]}]
+    }
+  }
+  if {$loads == 0} { odb::dbInst_destroy $inst }
+}
