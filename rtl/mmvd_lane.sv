@@ -1,0 +1,1090 @@
+// Interpolation lane. A walker turns each job into bank reads, one a cycle from a two-entry request
+// queue, with credits so that the six-word input buffer never overflows. Window words are aligned into
+// a filter row for the horizontal and vertical filters, and filtered words into copy rows, which are
+// held in the two row buffers or streamed straight into the average. The results go to the filtered
+// banks (base tiles), to the partner lane (pair secondary) or to the lane's SATD context.
+module mmvd_lane
+  import mmvd_pkg::*;
+#(
+  parameter int ID = 0
+) (
+  input  logic clk,
+  input  logic core_rst,
+  input  logic scan_en,
+
+  // jobs
+  input  logic job_valid,
+  input  job_t job,
+  output logic job_ready,
+
+  // events
+  output logic reads_done,
+  output logic reads_done_cand,
+  output logic reads_done_ref,
+  output logic reads_done_filt,
+  output logic writes_done,
+  output logic writes_done_cand,
+
+  // bank reads
+  output logic rd_valid,
+  output logic [4:0] rd_bank,
+  output logic [7:0] rd_addr,
+  input  logic rd_grant,
+  input  logic rd_data_valid,
+  input  logic [63:0] rd_data,
+
+  // filtered-bank writes
+  output logic wr_valid,
+  output logic [2:0] wr_bank,
+  output logic [7:0] wr_addr,
+  output logic [63:0] wr_data,
+  input  logic wr_grant,
+
+  // pair rows, as secondary
+  output logic pair_out_valid,
+  output logic [255:0] pair_out_row,
+  output logic [LANE_BITS-1:0] pair_out_to,
+  input  logic pair_out_ready,
+
+  // pair rows, as primary
+  input  logic pair_in_valid,
+  input  logic [255:0] pair_in_row,
+  output logic pair_in_ready,
+  output logic [LANE_BITS-1:0] pair_in_from,
+
+  // SATD context
+  output logic ctx_valid,
+  output logic [159:0] ctx_row,
+  output logic ctx_last,
+  output logic [5:0] ctx_index,
+  output logic ctx_cu,
+  output logic ctx_w16,
+  output logic ctx_h16,
+  input  logic ctx_ready
+);
+
+  // Words a lane may have granted and not yet taken from its input buffer: the read latency and
+  // the cycle in which the next request is chosen.
+  localparam int CREDITS = RD_LATENCY + 1;
+
+  // Destination of a returned word
+  localparam logic [1:0] DEST_FILTER = 2'd0;
+  localparam logic [1:0] DEST_HELD = 2'd1;
+  localparam logic [1:0] DEST_STREAM = 2'd2;
+
+  typedef struct packed {
+    logic [1:0] dest;
+    logic row_end;
+    logic [2:0] shift;
+    logic slot;
+  } word_tag_t;
+
+  typedef struct packed {
+    logic [4:0] bank;
+    logic [7:0] addr;
+    word_tag_t tag;
+    logic job_end;
+  } request_t;
+
+  // Word offset of a window or filtered word within its row's addresses
+  function automatic logic [2:0] word_offset(input logic [4:0] word, input logic mid, input logic reference);
+    logic [2:0] offset;
+    if (!mid) begin
+      offset = reference ? {2'd0, word >= 5'd8} : {2'd0, word >= 5'd11};
+    end else begin
+      case (word) inside
+        [5'd0 : 5'd2]: offset = 3'd0;
+        [5'd3 : 5'd5]: offset = 3'd1;
+        [5'd6 : 5'd8]: offset = 3'd2;
+        [5'd9 : 5'd11]: offset = 3'd3;
+        [5'd12 : 5'd14]: offset = 3'd4;
+        [5'd15 : 5'd17]: offset = 3'd5;
+        default: offset = 3'd6;
+      endcase
+    end
+    return offset;
+  endfunction
+
+  // Address of word 0 of a row: reference rows r (window) or filtered rows f
+  function automatic logic [7:0] row_base(input logic [6:0] row, input logic reference);
+    logic [7:0] r;
+    logic [7:0] base;
+    r = {1'b0, row};
+    if (r < 8'd32) begin
+      base = r <<< 1;
+    end else if (reference && r < 8'd55) begin
+      base = (r <<< 2) + r - 8'd96;
+    end else if (reference) begin
+      base = (r <<< 1) + 8'd69;
+    end else if (r < 8'd48) begin
+      base = (r <<< 3) - r - 8'd160;
+    end else begin
+      base = (r <<< 1) + 8'd80;
+    end
+    return base;
+  endfunction
+
+  function automatic logic row_mid(input logic [6:0] row, input logic reference);
+    return row >= 7'd32 && (reference ? row <= 7'd54 : row <= 7'd47);
+  endfunction
+
+  function automatic logic [1:0] mod3(input logic [7:0] value);
+    return 2'(value % 8'd3);
+  endfunction
+
+  // First word and sample offset of a window span starting at column c
+  function automatic logic [3:0] div6(input logic [6:0] c);
+    logic [3:0] q;
+    case (c) inside
+      [7'd0 : 7'd5]: q = 4'd0;
+      [7'd6 : 7'd11]: q = 4'd1;
+      [7'd12 : 7'd17]: q = 4'd2;
+      [7'd18 : 7'd23]: q = 4'd3;
+      [7'd24 : 7'd29]: q = 4'd4;
+      [7'd30 : 7'd35]: q = 4'd5;
+      [7'd36 : 7'd41]: q = 4'd6;
+      [7'd42 : 7'd47]: q = 4'd7;
+      [7'd48 : 7'd53]: q = 4'd8;
+      [7'd54 : 7'd59]: q = 4'd9;
+      default: q = 4'd10;
+    endcase
+    return q;
+  endfunction
+
+  function automatic logic [1:0] inc3(input logic [1:0] value);
+    return (value == 2'd2) ? 2'd0 : value + 2'd1;
+  endfunction
+
+  // Lane clock gate
+  logic gclk;
+  logic gate_enable;
+  logic [1:0] job_count;
+
+  assign gate_enable = core_rst || job_valid || job_count != 2'd0 || reads_done || writes_done;
+
+  mmvd_clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(gate_enable),
+    .test_enable(scan_en),
+    .gclk(gclk)
+  );
+
+  // ---------------------------------------------------------------------------------------------
+  // Job queue: the head job produces output, the newest job is walked
+
+  job_t job_entry [2];
+  logic job_head;
+  logic job_tail;
+  logic job_accept;
+  logic job_pop;
+
+  assign job_accept = job_valid && job_ready;
+
+  always_ff @(posedge gclk) begin
+    if (job_accept) begin
+      job_entry[job_tail] <= job;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (core_rst) begin
+      job_head <= 1'b0;
+      job_tail <= 1'b0;
+      job_count <= 2'd0;
+    end else begin
+      if (job_accept) begin
+        job_tail <= !job_tail;
+      end
+      if (job_pop) begin
+        job_head <= !job_head;
+      end
+      job_count <= job_count + 2'(job_accept) - 2'(job_pop);
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Walker: job setup in two cycles, then rows of list A and list B in the job's order
+
+  logic walk_busy;
+  logic [1:0] walk_setup;
+  logic walk_slot;
+
+  logic walk_base;
+  logic walk_a_ref;
+  logic walk_two;
+  logic walk_wide;
+  logic walk_tall;
+  logic [4:0] walk_a_rows;
+
+  logic [6:0] a_col;
+  logic [6:0] a_row;
+  logic [6:0] b_col;
+  logic [6:0] b_row;
+  logic [4:0] a_first;
+  logic [2:0] a_shift;
+  logic [2:0] a_words;
+  logic [7:0] a_base;
+  logic [1:0] a_bank;
+  logic [4:0] b_first;
+  logic [1:0] b_shift;
+  logic [2:0] b_words;
+  logic [7:0] b_base;
+  logic [1:0] b_bank;
+  logic [4:0] a_count;
+  logic [3:0] b_count;
+  logic walk_turn;
+
+  logic a_mid;
+  logic b_mid;
+  logic [2:0] a_shift_next;
+  logic [1:0] b_shift_next;
+  logic [4:0] a_first_next;
+
+  // Current row
+  logic cur_valid;
+  logic cur_ref;
+  logic cur_mid;
+  logic [7:0] cur_base;
+  logic [4:0] cur_bank;
+  logic [1:0] cur_sub;
+  logic [4:0] cur_word;
+  logic [2:0] cur_index;
+  logic [2:0] cur_words;
+  logic [2:0] cur_shift;
+  logic [1:0] cur_dest;
+  logic cur_job_end;
+  logic cur_slot;
+
+  logic emit;
+  logic cur_ending;
+  logic row_load;
+  logic load_b;
+  logic load_last;
+  request_t emit_request;
+  logic [4:0] a_group;
+  logic [4:0] b_group;
+
+  logic [1:0] queue_count;
+
+  assign walk_base = job_entry[walk_slot].kind == JOB_BASE;
+  assign walk_a_ref = job_entry[walk_slot].kind != JOB_OFFSET || job_entry[walk_slot].a_filter;
+  assign walk_two = job_entry[walk_slot].kind == JOB_OFFSET && job_entry[walk_slot].b_used;
+  assign walk_wide = walk_base || job_entry[walk_slot].w16;
+  assign walk_tall = walk_base || job_entry[walk_slot].h16;
+  assign walk_a_rows = walk_a_ref ? (walk_tall ? 5'd23 : 5'd15) : (walk_tall ? 5'd16 : 5'd8);
+
+  assign a_mid = row_mid(a_row, walk_a_ref);
+  assign b_mid = row_mid(b_row, 1'b0);
+  assign a_group = walk_a_ref ? 5'(6 * job_entry[walk_slot].cand + 3 * job_entry[walk_slot].a_list) : 5'(FILT_BANK + 3 * job_entry[walk_slot].a_list);
+  assign b_group = 5'(FILT_BANK + 3 * job_entry[walk_slot].b_list);
+
+  // Span of a row: first word, sample offset and word count
+  assign a_first_next = walk_a_ref ? {1'b0, div6(a_col)} : a_col[6:2];
+  assign a_shift_next = walk_a_ref ? 3'(a_col - 7'(6 * div6(a_col))) : {1'b0, a_col[1:0]};
+  assign b_shift_next = b_col[1:0];
+
+  assign emit = cur_valid && queue_count != 2'd2;
+  assign cur_ending = emit && cur_index == cur_words - 3'd1;
+  assign row_load = walk_busy && walk_setup == 2'd0 && (!cur_valid || cur_ending);
+  assign load_b = walk_turn;
+  assign load_last = walk_two ? (load_b && b_count == (walk_tall ? 4'd15 : 4'd7)) : (a_count == walk_a_rows - 5'd1);
+
+  assign job_ready = !walk_busy && job_count != 2'd2;
+
+  always_ff @(posedge gclk) begin
+    if (core_rst) begin
+      walk_busy <= 1'b0;
+      walk_setup <= 2'd0;
+      walk_slot <= 1'b0;
+    end else if (job_accept) begin
+      walk_busy <= 1'b1;
+      walk_setup <= 2'd2;
+      walk_slot <= job_tail;
+    end else begin
+      if (walk_setup != 2'd0) begin
+        walk_setup <= walk_setup - 2'd1;
+      end
+      if (row_load && load_last) begin
+        walk_busy <= 1'b0;
+      end
+    end
+  end
+
+  // Setup and list state
+  always_ff @(posedge gclk) begin
+    if (walk_setup == 2'd2) begin
+      a_col <= 7'(job_entry[walk_slot].a_ix + 7'sd32);
+      a_row <= 7'(job_entry[walk_slot].a_iy + 7'sd32);
+      b_col <= 7'(job_entry[walk_slot].b_ix + 7'sd32);
+      b_row <= 7'(job_entry[walk_slot].b_iy + 7'sd32);
+    end else if (walk_setup == 2'd1) begin
+      a_first <= a_first_next;
+      a_shift <= a_shift_next;
+      if (walk_a_ref) begin
+        a_words <= walk_wide ? ((a_shift_next <= 3'd1) ? 3'd4 : 3'd5) : ((a_shift_next <= 3'd3) ? 3'd3 : 3'd4);
+      end else begin
+        a_words <= walk_wide ? ((a_shift_next == 3'd0) ? 3'd4 : 3'd5) : ((a_shift_next == 3'd0) ? 3'd2 : 3'd3);
+      end
+      a_base <= row_base(a_row, walk_a_ref);
+      a_bank <= mod3(8'(a_row) + 8'(a_first_next));
+      b_first <= b_col[6:2];
+      b_shift <= b_shift_next;
+      b_words <= walk_wide ? ((b_shift_next == 2'd0) ? 3'd4 : 3'd5) : ((b_shift_next == 2'd0) ? 3'd2 : 3'd3);
+      b_base <= row_base(b_row, 1'b0);
+      b_bank <= mod3(8'(b_row) + 8'(b_col[6:2]));
+      a_count <= 5'd0;
+      b_count <= 4'd0;
+      walk_turn <= 1'b0;
+    end else if (row_load) begin
+      if (load_b) begin
+        b_row <= b_row + 7'd1;
+        b_base <= b_base + (b_mid ? 8'd7 : 8'd2);
+        b_bank <= inc3(b_bank);
+        b_count <= b_count + 4'd1;
+        walk_turn <= 1'b0;
+      end else begin
+        a_row <= a_row + 7'd1;
+        a_base <= a_base + (a_mid ? (walk_a_ref ? 8'd5 : 8'd7) : 8'd2);
+        a_bank <= inc3(a_bank);
+        a_count <= a_count + 5'd1;
+        if (walk_two && (!walk_a_ref || a_count >= 5'd7)) begin
+          walk_turn <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Row in emission
+  always_ff @(posedge gclk) begin
+    if (core_rst) begin
+      cur_valid <= 1'b0;
+    end else if (row_load) begin
+      cur_valid <= 1'b1;
+    end else if (cur_ending) begin
+      cur_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (row_load) begin
+      cur_slot <= walk_slot;
+      cur_index <= 3'd0;
+      cur_job_end <= load_last;
+      if (load_b) begin
+        cur_ref <= 1'b0;
+        cur_mid <= b_mid;
+        cur_base <= b_base;
+        cur_bank <= b_group + 5'(b_bank);
+        cur_sub <= b_bank;
+        cur_word <= b_first;
+        cur_words <= b_words;
+        cur_shift <= {1'b0, b_shift};
+        cur_dest <= walk_a_ref ? DEST_HELD : DEST_STREAM;
+      end else begin
+        cur_ref <= walk_a_ref;
+        cur_mid <= a_mid;
+        cur_base <= a_base;
+        cur_bank <= a_group + 5'(a_bank);
+        cur_sub <= a_bank;
+        cur_word <= a_first;
+        cur_words <= a_words;
+        cur_shift <= a_shift;
+        cur_dest <= walk_a_ref ? DEST_FILTER : (walk_two ? DEST_HELD : DEST_STREAM);
+      end
+    end else if (emit) begin
+      cur_index <= cur_index + 3'd1;
+      cur_word <= cur_word + 5'd1;
+      cur_sub <= inc3(cur_sub);
+      cur_bank <= (cur_sub == 2'd2) ? cur_bank - 5'd2 : cur_bank + 5'd1;
+    end
+  end
+
+  assign emit_request.bank = cur_bank;
+  assign emit_request.addr = cur_base + 8'(word_offset(cur_word, cur_mid, cur_ref));
+  assign emit_request.tag.dest = cur_dest;
+  assign emit_request.tag.row_end = cur_index == cur_words - 3'd1;
+  assign emit_request.tag.shift = cur_shift;
+  assign emit_request.tag.slot = cur_slot;
+  assign emit_request.job_end = cur_job_end && cur_index == cur_words - 3'd1;
+
+  // ---------------------------------------------------------------------------------------------
+  // Request queue and credits. The request is presented from queue_head, and the choice of the
+  // next one is a 2:1 select on rd_grant between values prepared from registers.
+
+  request_t queue_head;
+  request_t queue_next;
+  request_t head_if_granted;
+  request_t head_if_refused;
+  logic present_if_granted;
+  logic present_if_refused;
+  logic [2:0] outstanding;
+  logic [2:0] outstanding_after_pop;
+  logic word_pop;
+
+  assign head_if_granted = (queue_count == 2'd2) ? queue_next : emit_request;
+  assign head_if_refused = (queue_count != 2'd0) ? queue_head : emit_request;
+  assign outstanding_after_pop = outstanding - 3'(word_pop);
+  assign present_if_granted = (queue_count == 2'd2 || emit) && outstanding_after_pop < 3'(CREDITS - 1);
+  assign present_if_refused = (queue_count != 2'd0 || emit) && outstanding_after_pop < 3'(CREDITS);
+
+  always_ff @(posedge gclk) begin
+    if (core_rst) begin
+      rd_valid <= 1'b0;
+      queue_count <= 2'd0;
+      outstanding <= 3'd0;
+    end else begin
+      rd_valid <= rd_grant ? present_if_granted : present_if_refused;
+      queue_count <= queue_count + 2'(emit) - 2'(rd_grant);
+      outstanding <= outstanding + 3'(rd_grant) - 3'(word_pop);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rd_grant || queue_count == 2'd0) begin
+      queue_head <= rd_grant ? head_if_granted : head_if_refused;
+    end
+    if (emit && queue_count == 2'd1 && !rd_grant) begin
+      queue_next <= emit_request;
+    end
+  end
+
+  assign rd_bank = queue_head.bank;
+  assign rd_addr = queue_head.addr;
+
+  // Read events
+  always_ff @(posedge gclk) begin
+    if (core_rst) begin
+      reads_done <= 1'b0;
+    end else begin
+      reads_done <= rd_grant && queue_head.job_end;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rd_grant && queue_head.job_end) begin
+      reads_done_cand <= job_entry[queue_head.tag.slot].cand;
+      reads_done_ref <= job_entry[queue_head.tag.slot].kind != JOB_OFFSET || job_entry[queue_head.tag.slot].a_filter;
+      reads_done_filt <= job_entry[queue_head.tag.slot].kind == JOB_OFFSET && (!job_entry[queue_head.tag.slot].a_filter || job_entry[queue_head.tag.slot].b_used);
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Input buffer: tags are written at the grant, data on return, in the same slot order
+
+  logic [63:0] buffer_data [CREDITS];
+  word_tag_t buffer_tag [CREDITS];
+  logic [2:0] tag_write;
+  logic [2:0] data_write;
+  logic [2:0] buffer_read;
+  logic [2:0] arrived;
+
+  logic word_valid;
+  logic [63:0] word_data;
+  word_tag_t word_tag;
+  logic [2:0] word_index;
+
+  function automatic logic [2:0] next_slot(input logic [2:0] slot);
+    return (slot == 3'(CREDITS - 1)) ? 3'd0 : slot + 3'd1;
+  endfunction
+
+  assign word_valid = arrived != 3'd0 || rd_data_valid;
+  assign word_data = (arrived == 3'd0) ? rd_data : buffer_data[buffer_read];
+  assign word_tag = buffer_tag[buffer_read];
+
+  always_ff @(posedge gclk) begin
+    if (rd_grant) begin
+      buffer_tag[tag_write] <= queue_head.tag;
+    end
+    if (rd_data_valid) begin
+      buffer_data[data_write] <= rd_data;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (core_rst) begin
+      tag_write <= 3'd0;
+      data_write <= 3'd0;
+      buffer_read <= 3'd0;
+      arrived <= 3'd0;
+      word_index <= 3'd0;
+    end else begin
+      if (rd_grant) begin
+        tag_write <= next_slot(tag_write);
+      end
+      if (rd_data_valid) begin
+        data_write <= next_slot(data_write);
+      end
+      if (word_pop) begin
+        buffer_read <= next_slot(buffer_read);
+        word_index <= word_tag.row_end ? 3'd0 : word_index + 3'd1;
+      end
+      arrived <= arrived + 3'(rd_data_valid) - 3'(word_pop);
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Head job and its output mode
+
+  logic head_valid;
+  logic head_base;
+  logic head_sec;
+  logic head_pri;
+  logic head_offset;
+  logic head_wide;
+  logic head_tall;
+  logic head_bi;
+  logic head_vout;
+  logic head_held_x;
+  logic head_held_y;
+  logic head_stream;
+  logic [1:0] head_last_group;
+  logic [3:0] head_last_row;
+
+  assign head_valid = job_count != 2'd0;
+  assign head_base = head_valid && job_entry[job_head].kind == JOB_BASE;
+  assign head_sec = head_valid && job_entry[job_head].kind == JOB_PAIR_SEC;
+  assign head_pri = head_valid && job_entry[job_head].kind == JOB_PAIR_PRI;
+  assign head_offset = head_valid && job_entry[job_head].kind == JOB_OFFSET;
+  assign head_wide = job_entry[job_head].kind == JOB_BASE || job_entry[job_head].w16;
+  assign head_tall = job_entry[job_head].kind == JOB_BASE || job_entry[job_head].h16;
+  assign head_bi = head_pri || (head_offset && job_entry[job_head].b_used);
+  assign head_vout = head_valid && !(head_offset && !job_entry[job_head].a_filter);
+  assign head_held_x = head_offset && !job_entry[job_head].a_filter && job_entry[job_head].b_used;
+  assign head_held_y = head_pri || (head_offset && job_entry[job_head].a_filter && job_entry[job_head].b_used);
+  assign head_stream = head_offset && !job_entry[job_head].a_filter;
+  assign head_last_group = head_wide ? 2'd3 : 2'd1;
+  assign head_last_row = head_tall ? 4'd15 : 4'd7;
+
+  // ---------------------------------------------------------------------------------------------
+  // Word consumer: filter words into the row assembly, copy words into groups of four samples
+
+  logic [9:0] assembly [23];
+  logic assembly_full;
+  logic assembly_slot;
+  logic assembly_move;
+
+  logic is_filter_word;
+  logic copy_has_group;
+  logic [1:0] copy_group_index;
+  logic [63:0] copy_prev;
+  logic [63:0] copy_group;
+  logic [9:0] rotated [6];
+
+  logic held_accept;
+  logic stream_accept;
+  logic held_write;
+  logic stream_take;
+
+  logic [1:0] row_full;
+  logic row_write;
+  logic row_read;
+
+  logic out_done;
+  logic pq_space;
+  logic [39:0] pq_pred [2];
+  logic [1:0] pq_group [2];
+  logic [1:0] pq_end;
+  logic [1:0] pq_last;
+  logic [1:0] pq_count_q;
+  logic pq_write;
+  logic pq_read;
+  logic pq_push;
+  logic pq_pop;
+
+  assign is_filter_word = word_tag.dest == DEST_FILTER;
+  assign copy_has_group = word_tag.shift == 3'd0 || word_index != 3'd0;
+  assign copy_group_index = 2'(word_index - ((word_tag.shift == 3'd0) ? 3'd0 : 3'd1));
+
+  assign held_accept = head_offset && !row_full[row_write];
+  assign stream_accept = head_stream && !out_done && word_tag.slot == job_head && pq_space && (!head_held_x || row_full[row_read]);
+
+  always_comb begin
+    if (!word_valid) begin
+      word_pop = 1'b0;
+    end else if (is_filter_word) begin
+      word_pop = !assembly_full || assembly_move;
+    end else if (!copy_has_group) begin
+      word_pop = 1'b1;
+    end else if (word_tag.dest == DEST_HELD) begin
+      word_pop = held_accept;
+    end else begin
+      word_pop = stream_accept;
+    end
+  end
+
+  assign held_write = word_pop && !is_filter_word && copy_has_group && word_tag.dest == DEST_HELD;
+  assign stream_take = word_pop && !is_filter_word && copy_has_group && word_tag.dest == DEST_STREAM;
+
+  // Four filtered samples from the previous and the current word, by the row's offset
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      copy_group[16*m +: 16] = word_data[16*m +: 16];
+      for (int s = 1; s < 4; s++) begin
+        if (word_tag.shift[1:0] == 2'(s)) begin
+          copy_group[16*m +: 16] = (m + s < 4) ? copy_prev[16*(m+s) +: 16] : word_data[16*(m+s-4) +: 16];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (word_pop && !is_filter_word) begin
+      copy_prev <= word_data;
+    end
+  end
+
+  // Window word rotated so that sample j of the row always takes rotated sample j mod 6
+  always_comb begin
+    for (int m = 0; m < 6; m++) begin
+      rotated[m] = word_data[10*m +: 10];
+      for (int s = 1; s < 6; s++) begin
+        if (word_tag.shift == 3'(s)) begin
+          rotated[m] = word_data[10*((m+s)%6) +: 10];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (word_pop && is_filter_word) begin
+      for (int j = 0; j < 23; j++) begin
+        if (3'((5'(j) + 5'(word_tag.shift)) / 5'd6) == word_index) begin
+          assembly[j] <= rotated[j % 6];
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Filter pipeline: the row register feeds the horizontal filter a group of four outputs a cycle,
+  // the seven-row buffer and the new group feed the vertical filter. All stages move together.
+
+  logic filter_advance;
+  logic vout_take;
+
+  logic [9:0] hrow [23];
+  logic hrow_valid;
+  logic [1:0] hrow_group;
+  logic hrow_slot;
+  logic hrow_out;
+  logic [4:0] row_count;
+  logic [4:0] assembly_rows;
+
+  logic [109:0] hfilt_samples;
+  logic [63:0] hfilt_result;
+  logic [63:0] seven_rows [28];
+  logic [511:0] vfilt_rows;
+  logic [63:0] vfilt_result;
+
+  // Tags of the four stages: hfilt first and second, vfilt first and second
+  logic [3:0] stage_valid;
+  logic [3:0] stage_slot;
+  logic [1:0] stage_out;
+  logic [1:0] stage_group [4];
+
+  assign assembly_rows = (job_entry[assembly_slot].kind == JOB_BASE || job_entry[assembly_slot].h16) ? 5'd23 : 5'd15;
+  assign assembly_move = assembly_full && (!hrow_valid || (filter_advance && hrow_group == 2'd3));
+
+  always_ff @(posedge gclk) begin
+    if (core_rst) begin
+      assembly_full <= 1'b0;
+      hrow_valid <= 1'b0;
+      row_count <= 5'd0;
+    end else begin
+      if (word_pop && is_filter_word && word_tag.row_end) begin
+        assembly_full <= 1'b1;
+      end else if (assembly_move) begin
+        assembly_full <= 1'b0;
+      end
+      if (assembly_move) begin
+        hrow_valid <= 1'b1;
+        row_count <= (row_count == assembly_rows - 5'd1) ? 5'd0 : row_count + 5'd1;
+      end else if (filter_advance && hrow_valid && hrow_group == 2'd3) begin
+        hrow_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (word_pop && is_filter_word && word_tag.row_end) begin
+      assembly_slot <= word_tag.slot;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (assembly_move) begin
+      hrow <= assembly;
+      hrow_group <= 2'd0;
+      hrow_slot <= assembly_slot;
+      hrow_out <= row_count >= 5'd7;
+    end else if (filter_advance && hrow_valid) begin
+      for (int j = 0; j < 19; j++) begin
+        hrow[j] <= hrow[j + 4];
+      end
+      hrow_group <= hrow_group + 2'd1;
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 11; j++) begin
+      hfilt_samples[10*j +: 10] = hrow[j];
+    end
+  end
+
+
+  mmvd_hfilt u_hfilt (
+    .clk(gclk),
+    .enable(filter_advance),
+    .phase(job_entry[hrow_slot].a_px),
+    .samples(hfilt_samples),
+    .result(hfilt_result)
+  );
+
+  always_comb begin
+    for (int k = 0; k < 7; k++) begin
+      vfilt_rows[64*k +: 64] = seven_rows[4*k];
+    end
+    vfilt_rows[511:448] = hfilt_result;
+  end
+
+  always_ff @(posedge gclk) begin
+    if (filter_advance && stage_valid[1]) begin
+      for (int i = 0; i < 27; i++) begin
+        seven_rows[i] <= seven_rows[i + 1];
+      end
+      seven_rows[27] <= hfilt_result;
+    end
+  end
+
+  mmvd_vfilt u_vfilt (
+    .clk(gclk),
+    .enable(filter_advance),
+    .phase(job_entry[stage_slot[1]].a_py),
+    .rows(vfilt_rows),
+    .result(vfilt_result)
+  );
+
+  always_ff @(posedge gclk) begin
+    if (core_rst) begin
+      stage_valid <= 4'd0;
+    end else if (filter_advance) begin
+      stage_valid[0] <= hrow_valid;
+      stage_valid[1] <= stage_valid[0];
+      stage_valid[2] <= stage_valid[1] && stage_out[1] && ((job_entry[stage_slot[1]].kind == JOB_BASE || job_entry[stage_slot[1]].w16) || !stage_group[1][1]);
+      stage_valid[3] <= stage_valid[2];
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (filter_advance) begin
+      stage_slot <= {stage_slot[2:0], hrow_slot};
+      stage_out <= {stage_out[0], hrow_out};
+      stage_group[0] <= hrow_group;
+      stage_group[1] <= stage_group[0];
+      stage_group[2] <= stage_group[1];
+      stage_group[3] <= stage_group[2];
+    end
+  end
+
+  assign filter_advance = !stage_valid[3] || vout_take;
+
+  // ---------------------------------------------------------------------------------------------
+  // Row buffers: held copy rows and pair rows in turn, a pair secondary's output row, or a base
+  // tile's write queue (row 0, one entry a group)
+
+  logic [255:0] row_buffer [2];
+  logic [63:0] group_bus;
+  logic [63:0] held_group;
+  logic [1:0] out_group;
+  logic [3:0] out_row;
+  logic out_take;
+  logic sec_full;
+  logic [3:0] ring_full;
+  logic [4:0] pair_count;
+  logic pair_take;
+  logic [1:0] held_write_group;
+
+  assign held_write_group = copy_group_index;
+  assign group_bus = (head_base || head_sec) ? vfilt_result : copy_group;
+  assign held_group = row_buffer[row_read][64*out_group +: 64];
+  assign pair_take = pair_in_valid && pair_in_ready;
+
+  assign pair_in_ready = head_pri && !row_full[row_write] && pair_count != {1'b0, head_last_row} + 5'd1;
+  assign pair_in_from = job_entry[job_head].partner;
+
+  always_ff @(posedge gclk) begin
+    for (int d = 0; d < 2; d++) begin
+      if (pair_take && row_write == 1'(d)) begin
+        row_buffer[d] <= pair_in_row;
+      end
+      for (int g = 0; g < 4; g++) begin
+        if (held_write && row_write == 1'(d) && held_write_group == 2'(g)) begin
+          row_buffer[d][64*g +: 64] <= group_bus;
+        end
+        if (d == 0 && vout_take && (head_base || head_sec) && out_group == 2'(g)) begin
+          row_buffer[d][64*g +: 64] <= group_bus;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (core_rst) begin
+      row_full <= 2'd0;
+      row_write <= 1'b0;
+      row_read <= 1'b0;
+    end else begin
+      for (int d = 0; d < 2; d++) begin
+        if ((pair_take || (held_write && word_tag.row_end)) && row_write == 1'(d)) begin
+          row_full[d] <= 1'b1;
+        end else if (out_take && out_group == head_last_group && (head_held_x || head_held_y) && row_read == 1'(d)) begin
+          row_full[d] <= 1'b0;
+        end
+      end
+      if (pair_take || (held_write && word_tag.row_end)) begin
+        row_write <= !row_write;
+      end
+      if (out_take && out_group == head_last_group && (head_held_x || head_held_y)) begin
+        row_read <= !row_read;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Output stage of the head job
+
+  logic [63:0] average_first;
+  logic [63:0] average_second;
+  logic [39:0] average_pred;
+  logic head_drained;
+
+  assign pq_space = pq_count_q != 2'd2;
+
+  always_comb begin
+    vout_take = 1'b0;
+    if (stage_valid[3] && head_vout && stage_slot[3] == job_head && !out_done) begin
+      if (head_base) begin
+        vout_take = !ring_full[out_group];
+      end else if (head_sec) begin
+        vout_take = !sec_full;
+      end else begin
+        vout_take = pq_space && (!head_held_y || row_full[row_read]);
+      end
+    end
+  end
+
+  assign out_take = vout_take || stream_take;
+
+  always_ff @(posedge gclk) begin
+    if (core_rst) begin
+      out_group <= 2'd0;
+      out_row <= 4'd0;
+      out_done <= 1'b0;
+      pair_count <= 5'd0;
+    end else if (job_pop) begin
+      out_group <= 2'd0;
+      out_row <= 4'd0;
+      out_done <= 1'b0;
+      pair_count <= 5'd0;
+    end else begin
+      if (out_take) begin
+        if (out_group == head_last_group) begin
+          out_group <= 2'd0;
+          out_row <= out_row + 4'd1;
+          if (out_row == head_last_row) begin
+            out_done <= 1'b1;
+          end
+        end else begin
+          out_group <= out_group + 2'd1;
+        end
+      end
+      if (pair_take) begin
+        pair_count <= pair_count + 5'd1;
+      end
+    end
+  end
+
+  // Average of two lists or rounding of one
+  assign average_first = head_held_x ? held_group : (head_stream ? copy_group : vfilt_result);
+  assign average_second = head_held_x ? copy_group : held_group;
+
+  mmvd_biavg u_biavg (
+    .bi(head_bi),
+    .first(average_first),
+    .second(average_second),
+    .pred(average_pred)
+  );
+
+  // Prediction queue toward the SATD context, two groups deep
+  assign pq_push = out_take && !head_base && !head_sec;
+  assign pq_pop = pq_count_q != 2'd0 && (!ctx_valid || ctx_ready);
+
+  always_ff @(posedge gclk) begin
+    if (pq_push) begin
+      pq_pred[pq_write] <= average_pred;
+      pq_group[pq_write] <= out_group;
+      pq_end[pq_write] <= out_group == head_last_group;
+      pq_last[pq_write] <= out_row == head_last_row;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (core_rst) begin
+      pq_count_q <= 2'd0;
+      pq_write <= 1'b0;
+      pq_read <= 1'b0;
+      ctx_valid <= 1'b0;
+    end else begin
+      pq_count_q <= pq_count_q + 2'(pq_push) - 2'(pq_pop);
+      if (pq_push) begin
+        pq_write <= !pq_write;
+      end
+      if (pq_pop) begin
+        pq_read <= !pq_read;
+      end
+      if (pq_pop && pq_end[pq_read]) begin
+        ctx_valid <= 1'b1;
+      end else if (ctx_ready) begin
+        ctx_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (pq_pop) begin
+      for (int g = 0; g < 4; g++) begin
+        if (pq_group[pq_read] == 2'(g)) begin
+          ctx_row[40*g +: 40] <= pq_pred[pq_read];
+        end
+      end
+      ctx_last <= pq_last[pq_read];
+    end
+  end
+
+  assign ctx_index = job_entry[job_head].index;
+  assign ctx_cu = job_entry[job_head].cu;
+  assign ctx_w16 = job_entry[job_head].w16;
+  assign ctx_h16 = job_entry[job_head].h16;
+
+  // Pair secondary's output row
+  always_ff @(posedge gclk) begin
+    if (core_rst) begin
+      sec_full <= 1'b0;
+    end else if (vout_take && head_sec && out_group == head_last_group) begin
+      sec_full <= 1'b1;
+    end else if (pair_out_ready) begin
+      sec_full <= 1'b0;
+    end
+  end
+
+  assign pair_out_valid = sec_full;
+  assign pair_out_row = row_buffer[0];
+  assign pair_out_to = job_entry[job_head].partner;
+
+  // ---------------------------------------------------------------------------------------------
+  // Base tile writes: row 0 of the row buffers is a queue of four groups, drained into the write
+  // request register. The next write is chosen by a 2:1 select on wr_grant.
+
+  logic [1:0] write_setup;
+  logic write_ready;
+  logic [6:0] write_frow;
+  logic [4:0] write_first;
+  logic [7:0] write_base;
+  logic [1:0] write_bank0;
+  logic [1:0] write_group;
+  logic [3:0] write_row;
+  logic write_mid;
+  logic write_load;
+  logic write_last;
+  logic [4:0] write_word;
+
+  assign write_mid = row_mid(write_frow, 1'b0);
+  assign write_word = write_first + 5'(write_group);
+  assign write_load = (wr_grant || !wr_valid) && ring_full[write_group] && write_ready;
+
+  always_ff @(posedge gclk) begin
+    if (core_rst || job_pop) begin
+      write_setup <= 2'd0;
+      write_ready <= 1'b0;
+    end else if (head_base && !write_ready) begin
+      write_setup <= write_setup + 2'd1;
+      write_ready <= write_setup == 2'd1;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (head_base && !write_ready && write_setup == 2'd0) begin
+      write_frow <= 7'(job_entry[job_head].a_iy + 7'sd32);
+      write_first <= 5'(7'(job_entry[job_head].a_ix + 7'sd32) >> 2);
+      write_group <= 2'd0;
+      write_row <= 4'd0;
+    end else if (head_base && !write_ready) begin
+      write_base <= row_base(write_frow, 1'b0);
+      write_bank0 <= mod3(8'(write_frow) + 8'(write_first));
+    end else if (write_load) begin
+      write_group <= write_group + 2'd1;
+      if (write_group == 2'd3) begin
+        write_row <= write_row + 4'd1;
+        write_frow <= write_frow + 7'd1;
+        write_base <= write_base + (write_mid ? 8'd7 : 8'd2);
+        write_bank0 <= inc3(write_bank0);
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (core_rst) begin
+      ring_full <= 4'd0;
+      wr_valid <= 1'b0;
+      writes_done <= 1'b0;
+    end else begin
+      for (int g = 0; g < 4; g++) begin
+        if (vout_take && head_base && out_group == 2'(g)) begin
+          ring_full[g] <= 1'b1;
+        end else if (write_load && write_group == 2'(g)) begin
+          ring_full[g] <= 1'b0;
+        end
+      end
+      wr_valid <= (wr_grant || !wr_valid) ? (ring_full[write_group] && write_ready) : 1'b1;
+      writes_done <= wr_grant && write_last;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (write_load) begin
+      wr_data <= row_buffer[0][64*write_group +: 64];
+      wr_bank <= 3'(3 * job_entry[job_head].a_list) + 3'(mod3(8'(write_bank0) + 8'(write_group)));
+      wr_addr <= write_base + 8'(word_offset(write_word, write_mid, 1'b0));
+      write_last <= write_row == 4'd15 && write_group == 2'd3;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (wr_grant && write_last) begin
+      writes_done_cand <= job_entry[job_head].cand;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Job completion: every output of the head job has left the lane
+
+  always_comb begin
+    if (head_base) begin
+      head_drained = ring_full == 4'd0 && !wr_valid;
+    end else if (head_sec) begin
+      head_drained = !sec_full;
+    end else begin
+      head_drained = pq_count_q == 2'd0 && !ctx_valid;
+    end
+  end
+
+  assign job_pop = head_valid && out_done && head_drained;
+
+  // A pair never names its own lane as partner.
+  always_ff @(posedge gclk) begin
+    if (!core_rst && job_accept && (job.kind == JOB_PAIR_PRI || job.kind == JOB_PAIR_SEC)) begin
+      assert (32'(job.partner) != ID);
+    end
+  end
+
+endmodule
