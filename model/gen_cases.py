@@ -237,6 +237,23 @@ CASE_LIST["range"] = dict(seed=505, configs=[config(0, (0,) * 8, (0,) * 8, 0, 1)
 ])
 
 
+# Configurations that a reset run can end under: a programmed one, the ring's reset values, another
+RESET_VALUES = config(0, (0,) * 8, (0,) * 8, 0, 1)
+
+CASE_LIST["reset"] = dict(seed=606, configs=[RING_CONFIGS[0], RESET_VALUES, RING_CONFIGS[2]], cus=[
+    cu(8, 8, [uni(0), bi(-85)], index(1, 3, 2)),
+    cu(8, 8, [bi(), uni(1)], index(0, 2, 1)),
+    cu(16, 16, [bi(230), bi()], index(1, 4, 0)),
+    cu(8, 16, [bi(), bi(128)], index(0, 1, 1)),
+    cu(16, 8, [uni(1), bi(-85)], index(1, 6, 3)),
+    cu(8, 8, [bi(), bi()], index(0, 5, 2)),
+    cu(16, 16, [bi(-85), bi()], index(0, 7, 0)),
+    cu(8, 8, [uni(0), uni(1)], index(1, 0, 1)),
+    cu(16, 16, [bi(), bi()], index(0, 3, 3)),
+    cu(8, 8, [bi(256), uni(0)], index(1, 2, 2)),
+])
+
+
 # output
 
 def write_hex(folder, name, values, digits):
