@@ -1,9 +1,10 @@
 // Register ring: the chain, the holding register and the ring side of the configuration transfer.
 //
 // An update copies the chain into the holding register and raises req until the core's ack is seen,
-// then waits for ack to fall before the next transfer. An update that arrives while a transfer is
-// outstanding sets a pending flag, served with the chain's contents on the return to idle. After a
-// ring reset the holding register is loaded once the core's ack is seen low, and no transfer starts.
+// then waits for ack to fall. An update that arrives meanwhile sets a pending flag, served with the
+// chain's contents on the return to idle, and the core's want starts a transfer of the holding
+// register as it is. After a ring reset the holding register is loaded once ack is seen low, and only
+// an update or want starts a transfer.
 module mmvd_ring
   import mmvd_pkg::*;
 (

@@ -218,9 +218,11 @@ module mmvd_satd
     pick_any = 1'b0;
     pick_lane = '0;
     for (int step = LANES; step >= 1; step--) begin
-      if (band_full[(int'(last_served) + step) % LANES]) begin
-        pick_any = 1'b1;
-        pick_lane = LANE_BITS'((int'(last_served) + step) % LANES);
+      for (int l = 0; l < LANES; l++) begin
+        if (band_full[l] && (int'(last_served) + step == l || int'(last_served) + step == l + LANES)) begin
+          pick_any = 1'b1;
+          pick_lane = LANE_BITS'(l);
+        end
       end
     end
   end

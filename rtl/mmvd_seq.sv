@@ -3,8 +3,8 @@
 // Candidate k = 2m + c of CU m uses reference set k mod 2 = c, so we keep one candidate record for each
 // set. The current record runs its base tiles, step-2 offsets and step-3 offsets, and the other record
 // (the next candidate) may run its step-2 offsets meanwhile. Counters of granted last reads and writes,
-// reported by the lanes, give the dependences and the release of each set. The offsets of step-2 and
-// step-3 jobs are computed ahead into four head registers (two steps of each record).
+// reported by the lanes, give the dependences and the release of each set. Offsets are computed ahead
+// into four head registers (two steps of each record), and the jobs a cycle before they are dispatched.
 module mmvd_seq
   import mmvd_pkg::*;
 (
@@ -121,6 +121,7 @@ module mmvd_seq
                          desc_field[1][55:42], desc_field[1][39:26], desc_field[1][7:3]};
 
   assign desc_refused = |desc_cand_refused;
+
   // desc_ready is a register, so that the input stage's pointer logic does not wait for ours
   assign take = desc_ready && desc_valid;
 
@@ -555,7 +556,6 @@ module mmvd_seq
   endfunction
 
   logic [LANES-1:0]     free;
-  logic [LANES-1:0]     free_rest;
   logic [LANE_BITS-1:0] first_lane;
   logic [LANE_BITS-1:0] second_lane;
   logic                 have_one;
@@ -609,12 +609,33 @@ module mmvd_seq
     end
   end
 
-  // lowest and second lowest free lane, one-hot and as numbers
+  // lowest and second lowest free lane, one-hot and as numbers, also a cycle ahead
+  logic [LANES-1:0]     first_now;
+  logic [LANES-1:0]     rest_now;
+  logic [LANES-1:0]     second_now;
+
   always_comb begin
     free = lane_ready & ~lane_taken & ~job_pending;
-    first_free = free & ~(free - 1'b1);
-    free_rest = free & ~first_free;
-    second_free = free_rest & ~(free_rest - 1'b1);
+    first_now = free & ~(free - 1'b1);
+    rest_now = free & ~first_now;
+    second_now = rest_now & ~(rest_now - 1'b1);
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      first_free <= '0;
+      second_free <= '0;
+      have_one <= 1'b0;
+      have_two <= 1'b0;
+    end else begin
+      first_free <= first_now;
+      second_free <= second_now;
+      have_one <= |free;
+      have_two <= |rest_now;
+    end
+  end
+
+  always_comb begin
     first_lane = '0;
     second_lane = '0;
     for (int l = 0; l < LANES; l++) begin
@@ -625,8 +646,6 @@ module mmvd_seq
         second_lane = second_lane | LANE_BITS'(l);
       end
     end
-    have_one = |free;
-    have_two = |free_rest;
   end
 
   // conditions, a cycle ahead
