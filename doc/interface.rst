@@ -283,8 +283,8 @@ Core reset in traffic. The ready registers and ``res_valid`` are cleared from th
 one edge before the rest of the core is cleared from the third. Counting the first rising ``clk`` edge after
 ``rst_n`` falls as edge 1, a beat can still move at edges 1 to 3 (edge 4 when ``rst_n`` falls within a setup time
 of edge 1), and it is lost with the rest of the core's state. From edge 5 on no ready and no ``res_valid`` is
-high until the reset has ended. After ``rst_n`` rises the core asks the ring side for a copy of the holding
-register, and every ready stays low until the copy has landed, about 40 to 60 ns later. The next descriptor is
+high until the reset has ended. After ``rst_n`` rises the core waits 64 ``clk`` cycles, asks the ring side for a copy of
+the holding register, and keeps every ready low until the copy has landed, about 100 ns after the release. The next descriptor is
 then CU 0 again: the sources must restart their streams at a CU boundary, since beats of a CU that was in flight
 are not kept.
 
@@ -294,9 +294,10 @@ on the core's side: once the ring side sees the core's acknowledge low after the
 register with the chain's reset values but starts no transfer, so the core keeps its configuration until the next
 ring update, or until a core reset asks for a copy. The core's traffic is not disturbed.
 
-Both together. From a random state, holding both resets low for their minimum times gives the reset state of
-each side. The core's first copy waits until the ring side has loaded its holding register, so after power-up
-the core starts with the ring's reset values.
+Both together. From a random state, holding both resets low for their minimum times, starting together, gives
+the reset state of each side. The core's wait of 64 cycles outlasts a request left over from the random state,
+which the ring reset clears within four ``ring_clk`` edges, and its first copy then waits until the ring side has
+loaded its holding register, so after power-up the core starts with the ring's reset values.
 
 The handshake relies on ``clk`` being at least four times faster than ``ring_clk`` in functional mode, so that the
 core has copied the holding register long before the ring side can load it again.

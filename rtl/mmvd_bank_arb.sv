@@ -148,7 +148,7 @@ module mmvd_bank_arb
     assign read_reference = rd_valid[l] && (rd_bank[l] < 5'(FILT_BANK));
     assign same_set = (rd_bank[l] >= 5'(SET1_BANK)) == (fw_bank >= 4'(SET1_BANK));
 
-    fill_against_read: assert property (@(posedge clk) disable iff (core_rst)
+    fill_against_read: assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
       !(fw_valid && read_reference && same_set));
   end
 

@@ -20,6 +20,7 @@ module mmvd_cfg_sync
 
   logic req_sync;
   logic copy;
+  logic [6:0] settle;
 
   mmvd_sync #(
     .RESET_VALUE(1'b0)
@@ -30,7 +31,18 @@ module mmvd_cfg_sync
     .q(req_sync)
   );
 
-  assign copy = req_sync && !ack;
+  // After a core reset the request is ignored for 64 cycles. A ring reset that starts with the core
+  // reset clears a request left in a random power-up state within four ring_clk edges, so no copy is
+  // taken from a holding register that the ring side has not loaded yet.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      settle <= '0;
+    end else if (!settle[6]) begin
+      settle <= settle + 7'd1;
+    end
+  end
+
+  assign copy = req_sync && !ack && settle[6];
 
   // hold is stable while req is high, so it is sampled without a synchronizer
   always_ff @(posedge clk) begin

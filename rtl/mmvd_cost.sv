@@ -214,7 +214,7 @@ module mmvd_cost
   end
 
   // protocol checks
-  assert property (@(posedge clk) disable iff (core_rst) sv_valid |-> !slot_count[sv_cu][6]);
-  assert property (@(posedge clk) disable iff (core_rst) c4_valid |-> !slot_count[c4_cu][6]);
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0) sv_valid |-> !slot_count[sv_cu][6]);
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0) c4_valid |-> !slot_count[c4_cu][6]);
 
 endmodule

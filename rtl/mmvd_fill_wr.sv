@@ -163,7 +163,7 @@ module mmvd_fill_wr (
       end
     end
 
-    release_when_full: assert property (@(posedge clk) disable iff (core_rst)
+    release_when_full: assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
       set_release[s] |-> set_full[s] && !(filled && (filled_set == 1'(s))));
   end
 

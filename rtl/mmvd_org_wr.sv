@@ -142,7 +142,7 @@ module mmvd_org_wr (
       end
     end
 
-    retire_when_ready: assert property (@(posedge clk) disable iff (core_rst)
+    retire_when_ready: assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
       cu_retire[p] |-> copy_ready[p]);
   end
 

@@ -59,6 +59,6 @@ module mmvd_res_out (
     end
   end
 
-  assert property (@(posedge clk) disable iff (port_rst) in_valid |-> in_data[63:40] == 24'd0 && !in_data[15]);
+  assert property (@(posedge clk) disable iff (port_rst !== 1'b0) in_valid |-> in_data[63:40] == 24'd0 && !in_data[15]);
 
 endmodule

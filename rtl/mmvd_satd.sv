@@ -151,8 +151,8 @@ module mmvd_satd
     assign band_last[l] = last;
 
     // ctx_last comes with the last row of the CU height
-    assert property (@(posedge clk) disable iff (core_rst) write && ctx_last[l] |-> row == {ctx_h16[l], 3'd7});
-    assert property (@(posedge clk) disable iff (core_rst) write && row == 4'd15 |-> ctx_last[l]);
+    assert property (@(posedge clk) disable iff (core_rst !== 1'b0) write && ctx_last[l] |-> row == {ctx_h16[l], 3'd7});
+    assert property (@(posedge clk) disable iff (core_rst !== 1'b0) write && row == 4'd15 |-> ctx_last[l]);
   end
 
   // original copies
@@ -206,7 +206,7 @@ module mmvd_satd
     end
   end
 
-  assert property (@(posedge clk) disable iff (core_rst) org_we |-> org_word < 6'd48 && org_data[63:60] == 4'd0);
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0) org_we |-> org_word < 6'd48 && org_data[63:60] == 4'd0);
 
   // band pick, round robin from the lane served last
   logic [LANE_BITS-1:0] last_served;
@@ -473,7 +473,7 @@ module mmvd_satd
     end
   end
 
-  assert property (@(posedge clk) disable iff (core_rst) drain_start |-> !drain_active || drain_column == 3'd7);
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0) drain_start |-> !drain_active || drain_column == 3'd7);
 
   // vertical transform
   logic signed [13:0] drain_value [8];
