@@ -88,7 +88,7 @@ each stream:
 These counts do not depend on the CU's size or prediction, and they hold for a refused descriptor too, whose
 windows and rows are taken and discarded. Results leave in descriptor order, one for each descriptor.
 The fill stream may run ahead of the descriptors by up to two candidates (one in each reference set), and the
-original rows by up to four CUs (two in the original banks and two in the cost tree's copies), each plus the two
+original rows by up to three CUs (two in the original banks and one in the cost tree's copy), each plus the two
 beats of its input buffer. A source that is further ahead sees its ready low until the array has caught up.
 
 Descriptor

@@ -178,10 +178,10 @@ Original rows
 ~~~~~~~~~~~~~
 
 Row y of the original block is kept as words 3y, 3y + 1 and 3y + 2 of its bank, holding samples 0 to 5, 6 to 11
-and 12 to 15 at ten bits each. Each lane's SATD context needs every original sample once per offset, far more than
-one single-port bank can give, so the cost tree keeps two register copies of the original block, one for each CU
-slot. The bank is the staging buffer: a CU's rows are written there as they arrive and copied into the free
-register copy before the CU's first block reaches the tree.
+and 12 to 15 at ten bits each. The SATD tree needs eight original samples every cycle, far more than one single-port bank can
+give, so it keeps a register copy of the original block. The banks are the staging buffers: a CU's rows are
+written there as they arrive and copied into the tree's copy once the CU before has retired. The sequencer holds a
+CU's offsets until its copy has landed, so the next CU's offsets wait for the last block of the one before.
 
 Jobs and schedule
 -----------------
@@ -309,7 +309,7 @@ Units
      - address walk, filters, copies, averaging
    * - SATD
      - ``mmvd_satd``
-     - a context a lane, the original copies, the shared Hadamard tree
+     - a context a lane, the original copy, the shared Hadamard tree
    * - cost and result
      - ``mmvd_cost``, ``mmvd_res_out``
      - cost, minimum with the index tie-break, results in order
@@ -352,11 +352,14 @@ A lane runs these stages, each able to stall:
 SATD and cost
 ~~~~~~~~~~~~~
 
-A context holds eight rows of 10-bit predictions for its lane. When a band is complete the tree takes it, one
-8x8 block at a time: in each of 8 cycles one column of predictions and of the original copy gives eight residuals
-and their vertical 8-point transform, stored in a transpose buffer; in the next 8 cycles each row gets the
-horizontal transform, absolute values and a sum. Two transpose buffers let a block enter while the one before is
-summed. The lane's next band waits until the tree has read the context. When an offset's last block is summed the
+A context holds eight rows of 10-bit predictions for its lane, as a queue whose bottom row the tree reads.
+When a band is complete the tree takes it, one 8x8 block at a time: in each of 8 cycles one row of predictions and
+of the original copy gives eight residuals and their horizontal 8-point transform, shifted into a transpose
+buffer; in the next 8 cycles each column gets the vertical transform, absolute values and a sum. The transpose
+buffer shifts by rows and by columns in turn, so one buffer lets a block enter while the one before leaves. The
+original copy is two rings of eight rows, one for each band, turned once by each read. A lane's next band enters
+its context as the tree drains the last block of the one before. The last butterfly and the absolute values are
+taken together, since abs(a + b) + abs(a - b) = 2 max(abs(a), abs(b)). When an offset's last block is summed the
 cost unit adds the rate term and keeps the minimum of the CU's slot. The configuration of a CU is latched in its
 slot when its descriptor is taken. A CU's result leaves when all 64 offsets have been counted, in CU order.
 

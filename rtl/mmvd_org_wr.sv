@@ -78,7 +78,10 @@ module mmvd_org_wr (
   end
 
   // Copy into the SATD unit once its copy is free
-  assign copy_start = !copy_active && bank_full[copy_bank] && !copy_ready[copy_bank];
+  // One copy serves both slots: a copy starts only once the one before has been read back and
+  // its CU retired.
+  assign copy_start = !copy_active && !read_pending && !return_valid && !org_we
+                      && bank_full[copy_bank] && copy_ready == 2'b00;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin

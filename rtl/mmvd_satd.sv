@@ -1,10 +1,10 @@
-// Shared 8x8 Hadamard SATD tree, with a band context for each lane and a copy of the original
-// block for each CU slot. A lane writes prediction rows into its context, and the tree takes a
-// complete band of eight rows one 8x8 block at a time. The first pass reads one row of the block a
-// cycle, subtracts the original and applies the horizontal transform into a transpose buffer, and
-// the second pass reads the buffer one column a cycle for the vertical transform, absolute values
-// and the block sum. Block values are added in the lane's accumulator, and the offset's SATD leaves
-// on sv_valid after its last block.
+// Shared 8x8 Hadamard SATD tree, with a band context for each lane and one register copy of the
+// original block. A context is an eight-row queue: rows enter at the top, settle downwards, and the
+// tree reads the bottom row, rotating a 16-wide band once for its left block and draining it for
+// the last. The first pass subtracts the original and shifts each row's horizontal transform into
+// the transpose buffer, and the second pass shifts the block out a column at a time for the
+// vertical transform and the sum of magnitudes, which the lane's accumulator adds up until the
+// offset's SATD leaves on sv_valid.
 module mmvd_satd
   import mmvd_pkg::*;
 (
@@ -45,6 +45,7 @@ module mmvd_satd
   // first pass position
   logic pass_active;
   logic [LANE_BITS-1:0] pass_lane;
+  logic [LANES-1:0] pass_select;
   logic [2:0] pass_row;
   logic pass_half;
   logic pass_w16;
@@ -52,7 +53,6 @@ module mmvd_satd
   logic pass_upper;
   logic [5:0] pass_index;
   logic pass_last;
-  logic pass_buffer;
   logic pass_final;
   logic band_end;
 
@@ -61,7 +61,7 @@ module mmvd_satd
 
   // lane contexts
   logic [LANES-1:0] band_full;
-  logic [7:0][159:0] band_rows [LANES];
+  logic [LANES-1:0][159:0] band_head;
   logic [5:0] band_index [LANES];
   logic [LANES-1:0] band_cu;
   logic [LANES-1:0] band_w16;
@@ -72,11 +72,12 @@ module mmvd_satd
     logic write;
     logic ready;
     logic [3:0] row;
+    logic rotate;
+    logic drain;
     logic [7:0] valid;
     logic [7:0] valid_next;
-    logic [7:0] row_clear;
-    logic [2:0] slot_next;
-    logic [7:0][159:0] rows;
+    logic [7:0] advance;
+    logic [159:0] rows [8];
     logic [5:0] index;
     logic cu;
     logic w16;
@@ -85,16 +86,22 @@ module mmvd_satd
 
     assign write = ctx_valid[l] && ready;
     assign ctx_ready[l] = ready;
+    assign rotate = pass_active && !pass_final && pass_select[l];
+    assign drain = pass_active && pass_final && pass_select[l];
 
-    // row occupancy
-    // A row is freed when the tree reads it for the band's last block, so the lane can refill a
-    // band while the tree still reads it.
-    for (genvar r = 0; r < 8; r++) begin : g_clear
-      assign row_clear[r] = pass_active && pass_final && pass_lane == LANE_BITS'(l) && pass_row == 3'(r);
+    // queue movement
+    // A row moves down when the row below is empty or moves itself. The tree moves the whole band
+    // on each of its reads, so the next band can enter at the top while the last block is read.
+    always_comb begin
+      advance[0] = !valid[0] || rotate || drain;
+      for (int k = 1; k < 8; k++) begin
+        advance[k] = !valid[k] || advance[k - 1];
+      end
+      for (int k = 0; k < 7; k++) begin
+        valid_next[k] = advance[k] ? valid[k + 1] : valid[k];
+      end
+      valid_next[7] = rotate || write || (valid[7] && !advance[7]);
     end
-
-    assign valid_next = (valid & ~row_clear) | ({7'd0, write} << row[2:0]);
-    assign slot_next = row[2:0] + 3'(write);
 
     always_ff @(posedge clk) begin
       if (core_rst) begin
@@ -103,47 +110,54 @@ module mmvd_satd
         row <= 4'd0;
       end else begin
         valid <= valid_next;
-        ready <= !valid_next[slot_next];
+        ready <= !valid_next[7];
         if (write) begin
           row <= ctx_last[l] ? 4'd0 : row + 4'd1;
         end
       end
     end
 
-    // band storage, one clock gate a row, with the band fields taken at the last row
-    for (genvar r = 0; r < 8; r++) begin : g_row
-      logic row_write;
+    // band storage
+    // Even rows hold the complement, so that a move from the inverting flip-flop output of the row
+    // above needs no inverter.
+    for (genvar k = 0; k < 7; k++) begin : g_row
       logic row_clk;
-      logic [159:0] samples;
-
-      assign row_write = write && row[2:0] == 3'(r);
 
       mmvd_clock_gate u_gate (
         .clk(clk),
-        .enable(row_write),
+        .enable(advance[k] && valid[k + 1]),
         .test_enable(scan_en),
         .gclk(row_clk)
       );
 
       always_ff @(posedge row_clk) begin
-        samples <= ctx_row[l];
-      end
-
-      assign rows[r] = samples;
-
-      if (r == 7) begin : g_fields
-        always_ff @(posedge row_clk) begin
-          index <= ctx_index[l];
-          cu <= ctx_cu[l];
-          w16 <= ctx_w16[l];
-          upper <= row[3];
-          last <= ctx_last[l];
-        end
+        rows[k] <= ~rows[k + 1];
       end
     end
 
+    // Only the right half goes round, because a rotation follows the read of the left block. The
+    // band fields follow every write and hold the last row's values until the band is taken.
+    logic top_clk;
+
+    mmvd_clock_gate u_top_gate (
+      .clk(clk),
+      .enable(write || rotate),
+      .test_enable(scan_en),
+      .gclk(top_clk)
+    );
+
+    always_ff @(posedge top_clk) begin
+      rows[7][79:0] <= ctx_row[l][79:0];
+      rows[7][159:80] <= rotate ? ~rows[0][159:80] : ctx_row[l][159:80];
+      index <= ctx_index[l];
+      cu <= ctx_cu[l];
+      w16 <= ctx_w16[l];
+      upper <= row[3];
+      last <= ctx_last[l];
+    end
+
     assign band_full[l] = &valid;
-    assign band_rows[l] = rows;
+    assign band_head[l] = rows[0];
     assign band_index[l] = index;
     assign band_cu[l] = cu;
     assign band_w16[l] = w16;
@@ -155,58 +169,63 @@ module mmvd_satd
     assert property (@(posedge clk) disable iff (core_rst !== 1'b0) write && row == 4'd15 |-> ctx_last[l]);
   end
 
-  // original copies
-  // Each word of a copy has its own clock gate, so the 5,120 copy bits need no hold logic.
-  logic org_write;
-  logic org_write_slot;
-  logic [5:0] org_write_word;
-  logic [59:0] org_write_data;
-  logic [59:0] org_words [2][48];
-  logic [159:0] org_rows [2][16];
+  // original copy
+  // The copy holds one CU, as two eight-row rings, one for each band. A write of a row's first word
+  // moves the band's ring down and the next two words complete its top row, so the 48 words must
+  // arrive in order. A read turns the band's ring once round in eight cycles.
+  logic org_upper;
+  logic [1:0] org_part;
+  logic [159:0] copy_head [2];
 
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      org_write <= 1'b0;
-    end else begin
-      org_write <= org_we;
-    end
-  end
+  assign org_upper = org_word >= 6'd24;
+  assign org_part = 2'(org_word % 6'd3);
 
-  always_ff @(posedge clk) begin
-    org_write_slot <= org_slot;
-    org_write_word <= org_word;
-    org_write_data <= org_data[59:0];
-  end
+  for (genvar b = 0; b < 2; b++) begin : g_copy
+    logic turn;
+    logic [2:0] load;
+    logic [2:0] part_clk;
+    logic [159:0] rows [7];
+    logic [59:0] top_first;
+    logic [59:0] top_second;
+    logic [39:0] top_third;
 
-  for (genvar s = 0; s < 2; s++) begin : g_org
-    for (genvar w = 0; w < 48; w++) begin : g_word
-      localparam int WIDTH = (w % 3 == 2) ? 40 : 60;
-      logic word_write;
-      logic word_clk;
-      logic [WIDTH-1:0] samples;
+    assign turn = pass_active && pass_upper == 1'(b);
 
-      assign word_write = org_write && org_write_slot == 1'(s) && org_write_word == 6'(w);
+    for (genvar p = 0; p < 3; p++) begin : g_part
+      assign load[p] = turn || (org_we && org_upper == 1'(b) && org_part == 2'(p));
 
       mmvd_clock_gate u_gate (
         .clk(clk),
-        .enable(word_write),
+        .enable(load[p]),
         .test_enable(scan_en),
-        .gclk(word_clk)
+        .gclk(part_clk[p])
       );
+    end
 
-      always_ff @(posedge word_clk) begin
-        samples <= org_write_data[WIDTH-1:0];
+    // even rows hold the complement, as in the contexts
+    always_ff @(posedge part_clk[0]) begin
+      for (int k = 0; k < 6; k++) begin
+        rows[k] <= ~rows[k + 1];
       end
-
-      assign org_words[s][w] = 60'(samples);
+      rows[6] <= ~{top_third, top_second, top_first};
+      top_first <= turn ? ~rows[0][59:0] : org_data[59:0];
     end
 
-    for (genvar y = 0; y < 16; y++) begin : g_row
-      assign org_rows[s][y] = {org_words[s][3 * y + 2][39:0], org_words[s][3 * y + 1], org_words[s][3 * y]};
+    always_ff @(posedge part_clk[1]) begin
+      top_second <= turn ? ~rows[0][119:60] : org_data[59:0];
     end
+
+    always_ff @(posedge part_clk[2]) begin
+      top_third <= turn ? ~rows[0][159:120] : org_data[39:0];
+    end
+
+    assign copy_head[b] = rows[0];
   end
 
   assert property (@(posedge clk) disable iff (core_rst !== 1'b0) org_we |-> org_word < 6'd48 && org_data[63:60] == 4'd0);
+
+  // The copy may be rewritten only while the tree does not read it.
+  assert property (@(posedge clk) disable iff (core_rst !== 1'b0) org_we |-> !pass_active);
 
   // band pick, round robin from the lane served last
   logic [LANE_BITS-1:0] last_served;
@@ -256,7 +275,6 @@ module mmvd_satd
   always_ff @(posedge clk) begin
     if (core_rst) begin
       pass_active <= 1'b0;
-      pass_buffer <= 1'b0;
       last_served <= '0;
     end else begin
       if (pick) begin
@@ -265,15 +283,13 @@ module mmvd_satd
       end else if (band_end) begin
         pass_active <= 1'b0;
       end
-      if (pass_active && pass_row == 3'd7) begin
-        pass_buffer <= !pass_buffer;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (pick) begin
       pass_lane <= pick_lane;
+      pass_select <= LANES'(1) << pick_lane;
       pass_row <= 3'd0;
       pass_half <= 1'b0;
       pass_w16 <= pick_w16;
@@ -289,29 +305,24 @@ module mmvd_satd
     end
   end
 
-  // row read
-  logic [7:0][159:0] lane_rows;
+  // residual
+  // The heads hold complements, so the residual subtracts them the other way round.
   logic [159:0] pass_pred;
   logic [159:0] pass_org;
 
   always_comb begin
-    lane_rows = band_rows[0];
-    for (int l = 1; l < LANES; l++) begin
-      if (pass_lane == LANE_BITS'(l)) begin
-        lane_rows = band_rows[l];
-      end
+    pass_pred = '0;
+    for (int l = 0; l < LANES; l++) begin
+      pass_pred = pass_pred | (band_head[l] & {160{pass_select[l]}});
     end
   end
 
-  assign pass_pred = lane_rows[pass_row];
-  assign pass_org = org_rows[pass_cu][{pass_upper, pass_row}];
+  assign pass_org = copy_head[pass_upper];
 
   logic p1_valid;
-  logic p1_row_last;
-  logic p1_buffer;
-  block_tag_t p1_tag;
-  logic [9:0] p1_pred [8];
-  logic [9:0] p1_org [8];
+  logic p1_first;
+  logic p1_last;
+  logic signed [10:0] p1_residual [8];
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -322,24 +333,19 @@ module mmvd_satd
   end
 
   always_ff @(posedge clk) begin
-    p1_row_last <= pass_row == 3'd7;
-    p1_buffer <= pass_buffer;
-    p1_tag.lane <= pass_lane;
-    p1_tag.index <= pass_index;
-    p1_tag.cu <= pass_cu;
-    p1_tag.last_block <= pass_last && pass_final;
+    p1_first <= pass_row == 3'd0;
+    p1_last <= pass_row == 3'd7;
     for (int i = 0; i < 8; i++) begin
-      p1_pred[i] <= pass_pred[80 * pass_half + 10 * i +: 10];
-      p1_org[i] <= pass_org[80 * pass_half + 10 * i +: 10];
+      p1_residual[i] <= signed'({1'b0, pass_org[80 * pass_half + 10 * i +: 10]})
+                        - signed'({1'b0, pass_pred[80 * pass_half + 10 * i +: 10]});
     end
   end
 
-  // residual
+  // horizontal transform, butterflies at distance 4, 2 and 1
   logic p2_valid;
-  logic p2_row_last;
-  logic p2_buffer;
-  block_tag_t p2_tag;
-  logic signed [10:0] p2_residual [8];
+  logic p2_first;
+  logic p2_last;
+  logic signed [11:0] p2_sum [8];
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -350,20 +356,17 @@ module mmvd_satd
   end
 
   always_ff @(posedge clk) begin
-    p2_row_last <= p1_row_last;
-    p2_buffer <= p1_buffer;
-    p2_tag <= p1_tag;
-    for (int i = 0; i < 8; i++) begin
-      p2_residual[i] <= signed'({1'b0, p1_pred[i]}) - signed'({1'b0, p1_org[i]});
+    p2_first <= p1_first;
+    p2_last <= p1_last;
+    for (int i = 0; i < 4; i++) begin
+      p2_sum[i] <= 12'(p1_residual[i]) + 12'(p1_residual[i + 4]);
+      p2_sum[i + 4] <= 12'(p1_residual[i]) - 12'(p1_residual[i + 4]);
     end
   end
 
-  // horizontal transform, butterflies at distance 4, 2 and 1
   logic p3_valid;
-  logic p3_row_last;
-  logic p3_buffer;
-  block_tag_t p3_tag;
-  logic signed [11:0] p3_sum [8];
+  logic p3_last;
+  logic signed [12:0] p3_sum [8];
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -374,37 +377,11 @@ module mmvd_satd
   end
 
   always_ff @(posedge clk) begin
-    p3_row_last <= p2_row_last;
-    p3_buffer <= p2_buffer;
-    p3_tag <= p2_tag;
-    for (int i = 0; i < 4; i++) begin
-      p3_sum[i] <= 12'(p2_residual[i]) + 12'(p2_residual[i + 4]);
-      p3_sum[i + 4] <= 12'(p2_residual[i]) - 12'(p2_residual[i + 4]);
-    end
-  end
-
-  logic p4_valid;
-  logic p4_row_last;
-  logic p4_buffer;
-  block_tag_t p4_tag;
-  logic signed [12:0] p4_sum [8];
-
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      p4_valid <= 1'b0;
-    end else begin
-      p4_valid <= p3_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    p4_row_last <= p3_row_last;
-    p4_buffer <= p3_buffer;
-    p4_tag <= p3_tag;
+    p3_last <= p2_last;
     for (int g = 0; g < 8; g += 4) begin
       for (int i = g; i < g + 2; i++) begin
-        p4_sum[i] <= 13'(p3_sum[i]) + 13'(p3_sum[i + 2]);
-        p4_sum[i + 2] <= 13'(p3_sum[i]) - 13'(p3_sum[i + 2]);
+        p3_sum[i] <= 13'(p2_sum[i]) + 13'(p2_sum[i + 2]);
+        p3_sum[i + 2] <= 13'(p2_sum[i]) - 13'(p2_sum[i + 2]);
       end
     end
   end
@@ -413,45 +390,60 @@ module mmvd_satd
 
   always_comb begin
     for (int i = 0; i < 8; i += 2) begin
-      fill_row[i] = 14'(p4_sum[i]) + 14'(p4_sum[i + 1]);
-      fill_row[i + 1] = 14'(p4_sum[i]) - 14'(p4_sum[i + 1]);
+      fill_row[i] = 14'(p3_sum[i]) + 14'(p3_sum[i + 1]);
+      fill_row[i + 1] = 14'(p3_sum[i]) - 14'(p3_sum[i + 1]);
     end
   end
 
-  // transpose buffers
-  // A filling buffer moves its rows up and takes the new row at the bottom. Otherwise it moves its
-  // columns left and takes zeros on the right, which reads out the block filled last one column a
-  // cycle and leaves an idle buffer at zero.
-  logic signed [13:0] transpose [2][8][8];
+  // The block's tag is taken while its first row is in the pass pipeline, before the pass
+  // registers move on to the next band.
+  block_tag_t fill_tag;
 
-  for (genvar b = 0; b < 2; b++) begin : g_transpose
-    always_ff @(posedge clk) begin
-      if (p4_valid && p4_buffer == 1'(b)) begin
-        for (int r = 0; r < 7; r++) begin
-          transpose[b][r] <= transpose[b][r + 1];
-        end
-        transpose[b][7] <= fill_row;
-      end else begin
-        for (int r = 0; r < 8; r++) begin
-          for (int c = 0; c < 7; c++) begin
-            transpose[b][r][c] <= transpose[b][r][c + 1];
-          end
-          transpose[b][r][7] <= 14'sd0;
+  always_ff @(posedge clk) begin
+    if (p2_valid && p2_first) begin
+      fill_tag.lane <= pass_lane;
+      fill_tag.index <= pass_index;
+      fill_tag.cu <= pass_cu;
+      fill_tag.last_block <= pass_last && pass_final;
+    end
+  end
+
+  // transpose buffer
+  // The buffer shifts every cycle, either rows up with the new row entering at the bottom or
+  // columns left with it entering on the right. The direction turns when a block is complete, so
+  // a block shifts out column by column while the next one shifts in along the same direction,
+  // and one buffer serves both passes.
+  logic across;
+  logic signed [13:0] transpose [8][8];
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      across <= 1'b0;
+    end else if (p3_valid && p3_last) begin
+      across <= !across;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 8; r++) begin
+      for (int c = 0; c < 8; c++) begin
+        if (across) begin
+          transpose[r][c] <= (c == 7) ? fill_row[r] : transpose[r][c + 1];
+        end else begin
+          transpose[r][c] <= (r == 7) ? fill_row[c] : transpose[r + 1][c];
         end
       end
     end
   end
 
   // second pass control
-  // A block fills in eight cycles and drains in the next eight, so drains never overlap and one
-  // set of counters serves both buffers.
+  // A block fills in eight cycles and drains in the next eight, so drains never overlap.
   logic drain_active;
-  logic drain_buffer;
   logic [2:0] drain_column;
   block_tag_t drain_tag;
   logic drain_start;
 
-  assign drain_start = p4_valid && p4_row_last;
+  assign drain_start = p3_valid && p3_last;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -465,8 +457,7 @@ module mmvd_satd
 
   always_ff @(posedge clk) begin
     if (drain_start) begin
-      drain_buffer <= p4_buffer;
-      drain_tag <= p4_tag;
+      drain_tag <= fill_tag;
       drain_column <= 3'd0;
     end else begin
       drain_column <= drain_column + 3'd1;
@@ -475,19 +466,18 @@ module mmvd_satd
 
   assert property (@(posedge clk) disable iff (core_rst !== 1'b0) drain_start |-> !drain_active || drain_column == 3'd7);
 
-  // vertical transform
+  // vertical transform, butterflies at distance 4 and 2
   logic signed [13:0] drain_value [8];
 
   always_comb begin
     for (int r = 0; r < 8; r++) begin
-      drain_value[r] = transpose[drain_buffer][r][0];
+      drain_value[r] = across ? transpose[r][0] : transpose[0][r];
     end
   end
 
   logic q1_valid;
   logic q1_first;
   logic q1_final;
-  block_tag_t q1_tag;
   logic signed [14:0] q1_sum [8];
 
   always_ff @(posedge clk) begin
@@ -501,7 +491,6 @@ module mmvd_satd
   always_ff @(posedge clk) begin
     q1_first <= drain_column == 3'd0;
     q1_final <= drain_column == 3'd7;
-    q1_tag <= drain_tag;
     for (int i = 0; i < 4; i++) begin
       q1_sum[i] <= 15'(drain_value[i]) + 15'(drain_value[i + 4]);
       q1_sum[i + 4] <= 15'(drain_value[i]) - 15'(drain_value[i + 4]);
@@ -511,7 +500,6 @@ module mmvd_satd
   logic q2_valid;
   logic q2_first;
   logic q2_final;
-  block_tag_t q2_tag;
   logic signed [15:0] q2_sum [8];
 
   always_ff @(posedge clk) begin
@@ -525,7 +513,6 @@ module mmvd_satd
   always_ff @(posedge clk) begin
     q2_first <= q1_first;
     q2_final <= q1_final;
-    q2_tag <= q1_tag;
     for (int g = 0; g < 8; g += 4) begin
       for (int i = g; i < g + 2; i++) begin
         q2_sum[i] <= 16'(q1_sum[i]) + 16'(q1_sum[i + 2]);
@@ -534,11 +521,14 @@ module mmvd_satd
     end
   end
 
+  // magnitudes
+  // The last butterfly pairs a and b into a + b and a - b, whose magnitudes add up to twice the
+  // larger of |a| and |b|. The pass takes that larger magnitude instead, so it sums half the
+  // coefficient magnitudes. A value after two butterflies is at most 4 x 8,184 in magnitude.
   logic q3_valid;
   logic q3_first;
   logic q3_final;
-  block_tag_t q3_tag;
-  logic signed [16:0] q3_sum [8];
+  logic [14:0] q3_magnitude [8];
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -551,20 +541,15 @@ module mmvd_satd
   always_ff @(posedge clk) begin
     q3_first <= q2_first;
     q3_final <= q2_final;
-    q3_tag <= q2_tag;
-    for (int i = 0; i < 8; i += 2) begin
-      q3_sum[i] <= 17'(q2_sum[i]) + 17'(q2_sum[i + 1]);
-      q3_sum[i + 1] <= 17'(q2_sum[i]) - 17'(q2_sum[i + 1]);
+    for (int i = 0; i < 8; i++) begin
+      q3_magnitude[i] <= 15'(q2_sum[i][15] ? -q2_sum[i] : q2_sum[i]);
     end
   end
 
-  // absolute values
-  // A coefficient is at most 64 x 1023 in magnitude, so its absolute value fits 16 bits.
   logic q4_valid;
   logic q4_first;
   logic q4_final;
-  block_tag_t q4_tag;
-  logic [15:0] q4_magnitude [8];
+  logic [14:0] q4_larger [4];
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -577,9 +562,8 @@ module mmvd_satd
   always_ff @(posedge clk) begin
     q4_first <= q3_first;
     q4_final <= q3_final;
-    q4_tag <= q3_tag;
-    for (int i = 0; i < 8; i++) begin
-      q4_magnitude[i] <= 16'(q3_sum[i][16] ? -q3_sum[i] : q3_sum[i]);
+    for (int i = 0; i < 4; i++) begin
+      q4_larger[i] <= (q3_magnitude[2 * i] > q3_magnitude[2 * i + 1]) ? q3_magnitude[2 * i] : q3_magnitude[2 * i + 1];
     end
   end
 
@@ -587,8 +571,7 @@ module mmvd_satd
   logic q5_valid;
   logic q5_first;
   logic q5_final;
-  block_tag_t q5_tag;
-  logic [16:0] q5_sum [4];
+  logic [15:0] q5_sum [2];
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -601,17 +584,15 @@ module mmvd_satd
   always_ff @(posedge clk) begin
     q5_first <= q4_first;
     q5_final <= q4_final;
-    q5_tag <= q4_tag;
-    for (int i = 0; i < 4; i++) begin
-      q5_sum[i] <= 17'(q4_magnitude[2 * i]) + 17'(q4_magnitude[2 * i + 1]);
+    for (int i = 0; i < 2; i++) begin
+      q5_sum[i] <= 16'(q4_larger[2 * i]) + 16'(q4_larger[2 * i + 1]);
     end
   end
 
   logic q6_valid;
   logic q6_first;
   logic q6_final;
-  block_tag_t q6_tag;
-  logic [17:0] q6_sum [2];
+  logic [16:0] q6_sum;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -624,17 +605,36 @@ module mmvd_satd
   always_ff @(posedge clk) begin
     q6_first <= q5_first;
     q6_final <= q5_final;
-    q6_tag <= q5_tag;
-    for (int i = 0; i < 2; i++) begin
-      q6_sum[i] <= 18'(q5_sum[2 * i]) + 18'(q5_sum[2 * i + 1]);
+    q6_sum <= 17'(q5_sum[0]) + 17'(q5_sum[1]);
+  end
+
+  // block sum
+  // The sum of larger magnitudes starts at 1, so the block value (2 x sum + 2) >> 2 is its upper
+  // nineteen bits. The tag moves on as the block's first column reaches the sum, eight cycles
+  // before the next block's can. The lane's accumulator is read a cycle early, which is safe
+  // because one lane's blocks end at least eight cycles apart.
+  block_tag_t sum_tag;
+  logic q7_valid;
+  logic q7_final;
+  logic [19:0] q7_sum;
+  logic [21:0] q7_held;
+  logic [21:0] lane_sum [LANES];
+  logic [21:0] held_sum;
+
+  always_ff @(posedge clk) begin
+    if (q6_valid && q6_first) begin
+      sum_tag <= drain_tag;
     end
   end
 
-  logic q7_valid;
-  logic q7_first;
-  logic q7_final;
-  block_tag_t q7_tag;
-  logic [18:0] q7_sum;
+  always_comb begin
+    held_sum = lane_sum[0];
+    for (int l = 1; l < LANES; l++) begin
+      if (sum_tag.lane == LANE_BITS'(l)) begin
+        held_sum = lane_sum[l];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -645,47 +645,10 @@ module mmvd_satd
   end
 
   always_ff @(posedge clk) begin
-    q7_first <= q6_first;
-    q7_final <= q6_final;
-    q7_tag <= q6_tag;
-    q7_sum <= 19'(q6_sum[0]) + 19'(q6_sum[1]);
-  end
-
-  // block sum
-  // The sum starts at 2, so the block value (sum + 2) >> 2 is its upper twenty bits. The lane's
-  // accumulator is read a cycle early, which is safe because one lane's blocks end at least eight
-  // cycles apart.
-  logic q8_valid;
-  logic q8_final;
-  block_tag_t q8_tag;
-  logic [21:0] q8_sum;
-  logic [21:0] q8_held;
-  logic [21:0] lane_sum [LANES];
-  logic [21:0] held_sum;
-
-  always_comb begin
-    held_sum = lane_sum[0];
-    for (int l = 1; l < LANES; l++) begin
-      if (q7_tag.lane == LANE_BITS'(l)) begin
-        held_sum = lane_sum[l];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      q8_valid <= 1'b0;
-    end else begin
-      q8_valid <= q7_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (q7_valid) begin
-      q8_final <= q7_final;
-      q8_tag <= q7_tag;
-      q8_sum <= (q7_first ? 22'd2 : q8_sum) + 22'(q7_sum);
-      q8_held <= held_sum;
+    if (q6_valid) begin
+      q7_final <= q6_final;
+      q7_sum <= (q6_first ? 20'd1 : q7_sum) + 20'(q6_sum);
+      q7_held <= held_sum;
     end
   end
 
@@ -693,15 +656,15 @@ module mmvd_satd
   logic [21:0] offset_sum;
   logic block_done;
 
-  assign offset_sum = q8_held + 22'(q8_sum[21:2]);
-  assign block_done = q8_valid && q8_final;
+  assign offset_sum = q7_held + 22'(q7_sum[19:1]);
+  assign block_done = q7_valid && q7_final;
 
   for (genvar l = 0; l < LANES; l++) begin : g_sum
     always_ff @(posedge clk) begin
       if (core_rst) begin
         lane_sum[l] <= 22'd0;
-      end else if (block_done && q8_tag.lane == LANE_BITS'(l)) begin
-        lane_sum[l] <= q8_tag.last_block ? 22'd0 : offset_sum;
+      end else if (block_done && sum_tag.lane == LANE_BITS'(l)) begin
+        lane_sum[l] <= sum_tag.last_block ? 22'd0 : offset_sum;
       end
     end
   end
@@ -710,14 +673,14 @@ module mmvd_satd
     if (core_rst) begin
       sv_valid <= 1'b0;
     end else begin
-      sv_valid <= block_done && q8_tag.last_block;
+      sv_valid <= block_done && sum_tag.last_block;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (block_done && q8_tag.last_block) begin
-      sv_index <= q8_tag.index;
-      sv_cu <= q8_tag.cu;
+    if (block_done && sum_tag.last_block) begin
+      sv_index <= sum_tag.index;
+      sv_cu <= sum_tag.cu;
       sv_satd <= offset_sum;
     end
   end

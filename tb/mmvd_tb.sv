@@ -941,7 +941,7 @@ module mmvd_tb;
     hold[DESC] = desc_hold_start;
     power_up(8, 6, config_of(RING_RESET) != 0);
 
-    // The fill may run two candidates and the original rows four CUs ahead of the descriptors.
+    // The fill may run two candidates and the original rows three CUs ahead of the descriptors.
     if (runahead) begin
       realtime t;
       int fill_then;
@@ -949,7 +949,7 @@ module mmvd_tb;
       fill_then = -1;
       while (1) begin
         wait_cycles(400);
-        if (taken[FILL] == fill_then && taken[ORG] >= 4 * ORG_ROWS) break;
+        if (taken[FILL] == fill_then && taken[ORG] >= 3 * ORG_ROWS) break;
         fill_then = taken[FILL];
         if ($realtime - t > 20000.0 * clk_period) break;
       end
@@ -957,8 +957,8 @@ module mmvd_tb;
       if (taken[FILL] < 2 * 334 || taken[FILL] > 2 * 334 + 3) begin
         fail($sformatf("with no descriptor taken the fill stream stopped after %0d beats, expected two candidates (668) plus at most the skid buffer and one writer stage (671)", taken[FILL]));
       end
-      if (taken[ORG] < 4 * ORG_ROWS || taken[ORG] > 4 * ORG_ROWS + 3) begin
-        fail($sformatf("with no descriptor taken the original rows stopped after %0d, expected four CUs (64) plus at most the skid buffer and one writer stage (67)", taken[ORG]));
+      if (taken[ORG] < 3 * ORG_ROWS || taken[ORG] > 3 * ORG_ROWS + 3) begin
+        fail($sformatf("with no descriptor taken the original rows stopped after %0d, expected three CUs (48) plus at most the skid buffer and one writer stage (51)", taken[ORG]));
       end
       hold[DESC] = 1'b0;
     end
