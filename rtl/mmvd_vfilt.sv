@@ -1,10 +1,10 @@
-// Vertical 8-tap luma filter: four outputs a cycle from eight rows of 16-bit samples, in two stages.
-// The first stage sums taps 0 to 3 and 4 to 7 of each output, the second adds the halves.
+// Vertical 8-tap luma filter: four outputs a cycle from eight rows of h + 8192 (15 bits), in two
+// stages. The first stage sums taps 0 to 3 and 4 to 7 of each output, the second adds the halves.
+// Each output is v - 8192, which fits 16 bits signed where v does not.
 module mmvd_vfilt (
   input  logic clk,
-  input  logic enable,
   input  logic [1:0] phase,
-  input  logic [511:0] rows,
+  input  logic [479:0] rows,
   output logic [63:0] result
 );
 
@@ -12,6 +12,9 @@ module mmvd_vfilt (
   localparam int SUM_BITS = 22;
 
   typedef logic signed [SUM_BITS-1:0] sum_t;
+
+  // The taps add to 64, so the input offset adds 2^19 to the sum and the output offset takes 2^19.
+  localparam sum_t OFFSET = sum_t'(2 * 8192 * 64);
 
   // Tap k of phase p as shifted copies of the sample, added or subtracted by phase
   function automatic sum_t tap(input int k, input logic [1:0] p, input sum_t a);
@@ -74,31 +77,27 @@ module mmvd_vfilt (
       low_sum[x] = '0;
       high_sum[x] = '0;
       for (int k = 0; k < 4; k++) begin
-        low_sum[x] = low_sum[x] + tap(k, phase, sum_t'(signed'(rows[64*k+16*x +: 16])));
-        high_sum[x] = high_sum[x] + tap(k + 4, phase, sum_t'(signed'(rows[64*(k+4)+16*x +: 16])));
+        low_sum[x] = low_sum[x] + tap(k, phase, sum_t'(rows[60*k+15*x +: 15]));
+        high_sum[x] = high_sum[x] + tap(k + 4, phase, sum_t'(rows[60*(k+4)+15*x +: 15]));
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (enable) begin
-      low_q <= low_sum;
-      high_q <= high_sum;
-    end
+    low_q <= low_sum;
+    high_q <= high_sum;
   end
 
   // Final add and scaling
   always_comb begin
     for (int x = 0; x < 4; x++) begin
-      total[x] = low_q[x] + high_q[x];
+      total[x] = low_q[x] + high_q[x] - OFFSET;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (enable) begin
-      for (int x = 0; x < 4; x++) begin
-        result[16*x +: 16] <= total[x][21:6];
-      end
+    for (int x = 0; x < 4; x++) begin
+      result[16*x +: 16] <= total[x][21:6];
     end
   end
 
