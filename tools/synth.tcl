@@ -37,7 +37,14 @@ set_thread_count $::env(THREADS)
 if {$mode eq "units"} { set_keep_hierarchy -all -across }
 
 read_sdc -read_dir /opt/signoff $sdc
-synthesize
+
+# The inner stages guide the equivalence check of the flow's netlists
+if {$mode eq "units"} {
+  synthesize
+} else {
+  file delete -force $out_dir/stages
+  synthesize -stages $out_dir/stages
+}
 
 if {$mode eq "units"} {
   write_netlist -flat -paths $out_dir/synth.v

@@ -9,4 +9,7 @@ SYNTHESIZE = $(SYNTHESIS_TOOL) $(TOOLS_DIR)/synth.tcl
 # Layout: the flow's Tcl scripts, in OpenROAD's commands
 LAYOUT = $(LAYOUT_TOOL) -exit
 
+# Equivalence: tools/equiv.sh OUT_DIR FILE_LIST NETLIST STAGES
+EQUIVALENCE = $(TOOLS_DIR)/equiv.sh
+
 TOOL_VERSIONS = $(shell $(SYNTHESIS_TOOL) --version 2>/dev/null | head -1; $(LAYOUT_TOOL) -version 2>/dev/null | head -1)
