@@ -1,4 +1,4 @@
-# mmvd_top: synthesis, floorplan and placement
+# mmvd_top: synthesis, floorplan, placement and their checks
 
 TOP := mmvd_top
 BUILD ?= build/flow
@@ -22,7 +22,7 @@ SYNTH_DIR := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
 
-.PHONY: all synth counts floorplan place picture check check-selftest early clean FORCE
+.PHONY: all synth counts floorplan place picture check check-selftest equiv equiv-selftest early ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture check
@@ -80,7 +80,7 @@ $(PLACE_DIR)/placed.odb: $(PLACE_DIR)/inputs.key
 	  /usr/bin/time -f 'place: %e s wall, %M kB' $(LAYOUT) $(FLOW_DIR)/place.tcl > place.log 2>&1 || { tail -20 place.log; exit 1; }
 	@grep -h '^place:\|^scan: chain 15' $(PLACE_DIR)/place.log
 
-$(PLACE_DIR)/placed.def: $(PLACE_DIR)/placed.odb
+$(PLACE_DIR)/placed.def $(PLACE_DIR)/placed.v $(PLACE_DIR)/placed_functional.v: $(PLACE_DIR)/placed.odb
 
 place: $(PLACE_DIR)/placed.odb
 
@@ -95,12 +95,36 @@ picture: $(PLACE_DIR)/placed.png
 check: $(PLACE_DIR)/placed.def
 	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/placed.def --flow $(FLOW_DIR) --report $(PLACE_DIR)/check_floorplan.txt
 
+# Equivalence of the placed netlist with the RTL, in functional mode
+EQUIV_DIR := $(BUILD)/equiv
+$(EQUIV_DIR)/equiv.pass: $(PLACE_DIR)/placed_functional.v $(EQUIVALENCE)
+	@rm -f $@
+	/usr/bin/time -f 'equiv: %e s wall, %M kB' $(EQUIVALENCE) $(EQUIV_DIR) $(SYNTH_DIR)/files.txt $< $(SYNTH_DIR)/stages
+	@touch $@
+
+equiv: $(EQUIV_DIR)/equiv.pass
+
+# The equivalence stage must fail on a netlist with one gate inverted
+equiv-selftest: $(PLACE_DIR)/placed_functional.v
+	mkdir -p $(BUILD)/equiv_selftest
+	awk '!done && /^ *XOR2x1_ASAP7_75t_R / { sub(/XOR2x1/, "XNOR2x1"); done = 1 } { print }' $< > $(BUILD)/equiv_selftest/inverted.v
+	! cmp -s $< $(BUILD)/equiv_selftest/inverted.v
+	if $(EQUIVALENCE) $(BUILD)/equiv_selftest/run $(SYNTH_DIR)/files.txt $(BUILD)/equiv_selftest/inverted.v $(SYNTH_DIR)/stages; then \
+	  echo "equivalence passed an inverted gate"; exit 1; fi
+
 # Constraints and taps of the placed layout, as sign-off reads them
+EARLY_DIR ?= $(BUILD)/early
+SIGNOFF_JOBS ?= $(THREADS)
 early: $(PLACE_DIR)/placed.def
-	signoff run signoff/mmvd.toml --early $(PLACE_DIR)/placed.def --out $(BUILD)/early
+	signoff run signoff/mmvd.toml -j $(SIGNOFF_JOBS) --early $(PLACE_DIR)/placed.def --out $(EARLY_DIR)
+
+# Continuous integration: the flow through placement, then its checks side by side on half the threads each
+ci-flow:
+	$(MAKE) place
+	$(MAKE) -j 3 check equiv early EARLY_DIR=build/so_early THREADS=$$(( $(THREADS) / 2 )) SIGNOFF_JOBS=$$(( $(THREADS) / 2 ))
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(BUILD)/early
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIV_DIR) $(BUILD)/early
 
 # The check must fail on a layout with one SRAM turned on its side
 check-selftest: $(PLACE_DIR)/placed.def

@@ -51,7 +51,9 @@ set_input_delay {*}$core -min 0 [get_ports res_ready]
 set_output_delay {*}$core -max 380 [get_ports {res_valid res_data*}]
 set_output_delay {*}$core -min 0 [get_ports {res_valid res_data*}]
 
-# Scan chains 0 to 14 carry no functional data, but their ports keep the core output budget.
+# Scan chains 0 to 14 on clk. Their ports carry no data while scan_en is low, but keep the core port
+# budget of 380 ps each way rather than a false path, so that no port goes untimed in this mode. Each
+# chain starts and ends on the flip-flops beside its pins, which leaves the budget ample room.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 15} {incr chain} {

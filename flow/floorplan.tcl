@@ -11,32 +11,42 @@ set site_width 0.054
 set row_height 0.270
 proc snap {value step} { expr {round($value / $step) * $step} }
 
-# Measured area
+# Measured area, and what the scan twins of the flip-flops will add
+proc master_area {master} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
+}
 set cell_area 0.0
 set macro_area 0.0
+set scan_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set area [master_area $master]
   if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} [$master getName] -> drive flavour]} {
+    set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+    set scan_area [expr {$scan_area + [master_area $twin] - $area}]
+  }
 }
 if {[info exists ::env(CELL_AREA)] && $::env(CELL_AREA) ne ""} {
   puts "floorplan: cell area taken as $::env(CELL_AREA) um2 in place of the netlist's [format %.0f $cell_area]"
   set cell_area $::env(CELL_AREA)
 }
 
-# Outline: a W x H rectangle, W = 1.2 H, less its north-east quarter.
-# The L is sized for 46% utilization once the tree, scan cells and repair have added 10% to the cells.
-set growth 1.10
+# Outline: a W x H rectangle, W = 1.2 H, less its north-east quarter, sized for 46% utilization
+# once the scan cells, taps and placement repair are in. The scan twins are counted exactly; taps
+# and repair added 6% of the synthesized cells on the placed runs of this netlist.
+set repair_growth 0.06
 set utilization 0.46
-set l_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
+set l_area [expr {($cell_area * (1.0 + $repair_growth) + $scan_area + $macro_area) / $utilization}]
 set height [expr {sqrt($l_area / 0.9)}]
 set half_width [snap [expr {0.6 * $height}] [expr {4 * $site_width}]]
 set half_height [snap [expr {0.5 * $height}] [expr {2 * $row_height}]]
 set width [expr {2 * $half_width}]
 set height [expr {2 * $half_height}]
 set margin [expr {8 * $row_height}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, L %.0f um2, W x H %.3f x %.3f um, notch %.3f x %.3f um" \
-  $cell_area $macro_area [expr {0.75 * $width * $height}] $width $height $half_width $half_height]
+puts [format "floorplan: cells %.0f um2, scan twins %.0f um2, macros %.0f um2, L %.0f um2, W x H %.3f x %.3f um, notch %.3f x %.3f um" \
+  $cell_area $scan_area $macro_area [expr {0.75 * $width * $height}] $width $height $half_width $half_height]
 
 set die [list 0 0  $width 0  $width $half_height  $half_width $half_height  $half_width $height  0 $height]
 set core [list $margin $margin  [expr {$width - $margin}] $margin \

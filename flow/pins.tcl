@@ -17,9 +17,26 @@ set_io_pin_constraint -pin_names [ports {org_valid org_ready org_data*}] \
 set_io_pin_constraint -pin_names [ports {res_valid res_ready res_data*}] \
   -region bottom:[expr {$split + 2.0}]-[expr {$width - $margin - 2.0}]
 
-# North edge over the west array: register ring, its clock and reset, and scan
-set_io_pin_constraint -pin_names [ports {ring_clk ring_rst_n ring_sdi ring_shift ring_update ring_sdo scan_en scan_in* scan_out*}] \
-  -region top:[expr {$margin + 2.0}]-[expr {$half_width - $margin - 2.0}]
+# North edge: register ring and scan enable toward the inner corner
+set_io_pin_constraint -pin_names [ports {ring_clk ring_rst_n ring_sdi ring_shift ring_update ring_sdo scan_en}] \
+  -region top:[expr {$half_width - 40.0}]-[expr {$half_width - $margin - 2.0}]
+
+# Scan pins in chain order along the north edge west of the bank array, each input beside its
+# output, because every chain starts and ends on the flip-flops nearest its pins. Chain 15 runs
+# through the ring domain and sits with the ring pins.
+proc m5_track {x} { expr {0.012 + round(($x - 0.012) / 0.048) * 0.048} }
+set core_chains [expr {[llength [get_ports scan_in*]] - 1}]
+set scan_west [expr {$margin + 2.0}]
+set scan_pitch [expr {($array_west - $channel - 2.0 - $scan_west) / $core_chains}]
+for {set chain 0} {$chain <= $core_chains} {incr chain} {
+  if {$chain < $core_chains} {
+    set x [expr {$scan_west + ($chain + 0.25) * $scan_pitch}]
+  } else {
+    set x [expr {$half_width - 46.0}]
+  }
+  place_pin -pin_name "scan_in\[$chain\]" -layer M5 -location [list [m5_track $x] $height] -force_to_die_boundary
+  place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list [m5_track [expr {$x + 1.0}]] $height] -force_to_die_boundary
+}
 
 # Core clock and reset on the south edge at 0.42 W, where the tree starts
 set clock_x [snap [expr {0.42 * $width}] 0.048]

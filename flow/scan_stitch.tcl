@@ -71,31 +71,83 @@ proc location {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Core flip-flops: strips of equal count from west to east. Each chain runs down the west half
-# of its strip and back up the east half, so that both its ends face the scan pins on the north edge.
-set core_cells [lsort -integer -index 1 [lmap inst [dict get $domains clk] { list $inst {*}[location $inst] }]]
-set count [llength $core_cells]
+proc port_location {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} { set bterm [[ord::get_db_block] findBTerm [string map {[ \\[ ] \\]} $name]] }
+  if {$bterm eq "NULL"} { error "scan: no port $name" }
+  set box [$bterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Nearest free flip-flop to a point, from a list of {inst x y}; first stages only where allowed
+proc nearest {entries taken_name point allow_first} {
+  upvar $taken_name taken
+  lassign $point px py
+  set best ""
+  set best_distance 0
+  foreach entry $entries {
+    lassign $entry inst x y
+    if {[dict exists $taken $inst]} continue
+    if {!$allow_first && [dict exists $::first_stages $inst]} continue
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "scan: no flip-flop left for a chain end near $point" }
+  dict set taken $best 1
+  return $best
+}
+
+# Serpentine through a strip: down its west half and back up its east half
+proc serpentine {entries} {
+  set entries [lsort -integer -index 1 $entries]
+  set middle [expr {[llength $entries] / 2}]
+  set down [lsort -integer -decreasing -index 2 [lrange $entries 0 [expr {$middle - 1}]]]
+  set up [lsort -integer -index 2 [lrange $entries $middle end]]
+  lmap entry [concat $down $up] { lindex $entry 0 }
+}
+
+# Each chain starts and ends on the flip-flops nearest its own pins, because the scan ports keep the
+# core port budget in functional mode and a long wire to the pin would not fit it. The rest of the core
+# flip-flops are cut into strips of equal count from west to east, one a chain, each walked as a serpentine.
+set core_cells [lmap inst [dict get $domains clk] { list $inst {*}[location $inst] }]
+set ring_cells [lmap inst [dict get $domains ring_clk] { list $inst {*}[location $inst] }]
+set taken [dict create]
+set ends {}
+for {set chain 0} {$chain <= $core_chains} {incr chain} {
+  set cells [expr {$chain < $core_chains ? $core_cells : $ring_cells}]
+  set head [nearest $cells taken [port_location "scan_in\[$chain\]"] 1]
+  set tail [nearest $cells taken [port_location "scan_out\[$chain\]"] 0]
+  lappend ends [list $head $tail]
+}
+
+set middle_cells {}
+foreach entry $core_cells {
+  if {![dict exists $taken [lindex $entry 0]]} { lappend middle_cells $entry }
+}
+set middle_cells [lsort -integer -index 1 $middle_cells]
+set count [llength $middle_cells]
 set chains {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * $count / $core_chains}]
   set last [expr {($chain + 1) * $count / $core_chains - 1}]
-  set middle [expr {($first + $last) / 2}]
-  set down [lsort -integer -decreasing -index 2 [lrange $core_cells $first $middle]]
-  set up [lsort -integer -index 2 [lrange $core_cells [expr {$middle + 1}] $last]]
-  lappend chains [lmap entry [concat $down $up] { lindex $entry 0 }]
+  lassign [lindex $ends $chain] head tail
+  lappend chains [concat [list $head] [serpentine [lrange $middle_cells $first $last]] [list $tail]]
 }
-set ring_cells [lsort -integer -index 2 [lmap inst [dict get $domains ring_clk] { list $inst {*}[location $inst] }]]
-lappend chains [lmap entry $ring_cells { lindex $entry 0 }]
+set ring_middle {}
+foreach entry $ring_cells {
+  if {![dict exists $taken [lindex $entry 0]]} { lappend ring_middle $entry }
+}
+lassign [lindex $ends $core_chains] head tail
+lappend chains [concat [list $head] [serpentine $ring_middle] [list $tail]]
 
 set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set chain 0
 foreach cells $chains {
   if {[llength $cells] == 0} { error "scan: chain $chain is empty" }
-  # Move a synchronizer's first stage off the end of the chain
-  for {set tries 0} {[dict exists $first_stages [lindex $cells end]] && $tries < [llength $cells]} {incr tries} {
-    set cells [linsert [lrange $cells 0 end-1] end-1 [lindex $cells end]]
-  }
-  if {[dict exists $first_stages [lindex $cells end]]} { error "scan: chain $chain holds only first stages" }
+  if {[dict exists $first_stages [lindex $cells end]]} { error "scan: chain $chain ends on a first stage" }
 
   set scan_in [$block findNet "scan_in\\\[$chain\\\]"]
   if {$scan_in eq "NULL"} { set scan_in [$block findNet "scan_in\[$chain\]"] }
