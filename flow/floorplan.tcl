@@ -151,6 +151,67 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
   -halo_width_x 1.0 -halo_width_y 1.0
 
 source $::env(FLOW_DIR)/scan_swap.tcl
+
+# Grant loop region in the elbow, below the west array's inner columns and west of set 1's first
+# channel. It holds the arbiter's registers, the lanes' and the fill writer's request registers
+# that feed them, the lanes' registers that the grants load, and the logic between these. The
+# reference banks' data registers stay out, so that each is placed beside its bank. Other cells
+# may share the region.
+set loop_box [list [expr {$array_east - 50.0}] [expr {$array_bottom - 54.0}] \
+  [expr {$row_west - $channel - 1.0}] [expr {$array_bottom - 4.0}]]
+set arbiter {}
+foreach cell [get_cells u_bank_arb.*] {
+  if {![get_property $cell is_sequential]} continue
+  if {[regexp {bank_wdata\[(\d+)\]} [get_full_name $cell] -> bit] && $bit < 64 * 12} continue
+  lappend arbiter $cell
+}
+set requests {}
+foreach pin [get_fanin -to [get_pins -of_objects $arbiter -filter "direction == input"] -startpoints_only] {
+  set cell [get_cells -of_objects $pin]
+  if {[regexp {^g_lane\[\d+\]\.u_lane\.|^u_fill_wr\.} [get_full_name $cell]]} { lappend requests $cell }
+}
+set requests [lsort -unique $requests]
+set ahead [dict create]
+foreach cell [get_fanout -from [get_pins -of_objects $requests -filter "direction == output"] -only_cells] {
+  dict set ahead [get_full_name $cell] 1
+}
+set members [concat $arbiter $requests]
+set logic {}
+foreach cell [get_fanin -to [get_pins -of_objects $members -filter "direction == input"] -only_cells] {
+  set name [get_full_name $cell]
+  if {$name ne "" && [dict exists $ahead $name] && ![get_property $cell is_sequential]} { lappend logic $cell }
+}
+
+# The lanes' registers that the grants load in the same cycle, with the logic on the way
+set granted {}
+foreach pin [get_fanout -from [get_pins -of_objects $logic -filter "direction == output"] -endpoints_only] {
+  set cell [get_cells -of_objects $pin]
+  if {[regexp {^g_lane\[\d+\]\.u_lane\.} [get_full_name $cell]] && [get_property $cell is_sequential]
+      && ![string match ICG* [get_property $cell ref_name]]} { lappend granted $cell }
+}
+set granted [lsort -unique $granted]
+set behind [dict create]
+foreach cell [get_fanout -from [get_pins -of_objects $logic -filter "direction == output"] -only_cells] {
+  dict set behind [get_full_name $cell] 1
+}
+foreach cell [get_fanin -to [get_pins -of_objects $granted -filter "direction == input"] -only_cells] {
+  set name [get_full_name $cell]
+  if {$name ne "" && [dict exists $behind $name] && ![get_property $cell is_sequential]} { lappend logic $cell }
+}
+set members [concat $members $granted $logic]
+set region [odb::dbRegion_create $block grant_loop]
+odb::dbBox_create $region {*}[lmap value $loop_box { expr {round($value * $dbu)} }]
+set group [odb::dbGroup_create $region grant_loop]
+set loop_area 0.0
+foreach cell [lsort -unique $members] {
+  set inst [$block findInst [get_full_name $cell]]
+  $group addInst $inst
+  set loop_area [expr {$loop_area + [master_area [$inst getMaster]]}]
+}
+lassign $loop_box x0 y0 x1 y1
+puts [format "floorplan: grant loop of %d cells, %.0f um2 (%d request, %d granted and %d arbiter registers), in %.1f x %.1f um at (%.1f, %.1f)" \
+  [llength [$group getInsts]] $loop_area [llength $requests] [llength $granted] [llength $arbiter] [expr {$x1 - $x0}] [expr {$y1 - $y0}] $x0 $y0]
+
 source $::env(FLOW_DIR)/power_grid.tcl
 
 check_macros

@@ -33,15 +33,33 @@ module mmvd_bank_arb
 );
 
   localparam int REQUESTS = 1 + 2 * LANES;
+  localparam int LEVELS = $clog2(REQUESTS);
+  localparam int SLOTS = 1 << LEVELS;
+  localparam logic [REQUESTS-1:0] WRITES = ((REQUESTS'(1) << LANES) - REQUESTS'(1)) << 1;
 
   logic [BANKS-1:0]                bank_access;
   logic [BANKS-1:0]                bank_write;
-  logic [BANKS-1:0][REQUESTS-1:0]  bank_winner;
-  logic [7:0][REQUESTS-1:0]        address_bit;
-  logic [63:0][LANES-1:0]          write_data_bit;
-  logic [BANKS-1:0][7:0]           address_next;
-  logic [1:0][63:0]                set_wdata;
-  logic [1:0]                      fill_set;
+  logic [BANKS-1:0][REQUESTS-1:0]  bank_request;
+  logic [REQUESTS-1:0][63:0]       requester_address;
+  logic [REQUESTS-1:0][63:0]       requester_data;
+
+  // Value of the first requester of a vector, as a balanced tree of 2:1 selects. The late requests
+  // then pass about LEVELS selects, where a one-hot winner would add a prefix OR and a wide AND-OR.
+  function automatic logic [63:0] first_value(input logic [REQUESTS-1:0] request,
+                                              input logic [REQUESTS-1:0][63:0] value);
+    logic [SLOTS-1:0] any;
+    logic [SLOTS-1:0][63:0] pick;
+    any = SLOTS'(request);
+    pick = '0;
+    pick[REQUESTS-1:0] = value;
+    for (int level = 0; level < LEVELS; level++) begin
+      for (int node = 0; node < (SLOTS >> (level + 1)); node++) begin
+        pick[node] = any[2 * node] ? pick[2 * node] : pick[2 * node + 1];
+        any[node] = any[2 * node] || any[2 * node + 1];
+      end
+    end
+    return pick[0];
+  endfunction
 
   mmvd_grant u_grant (
     .rd_valid(rd_valid),
@@ -54,22 +72,17 @@ module mmvd_bank_arb
     .wr_grant(wr_grant),
     .bank_access(bank_access),
     .bank_write(bank_write),
-    .bank_winner(bank_winner)
+    .bank_request(bank_request)
   );
 
-  // Requester addresses by bit, in the order of the winner vectors
-  for (genvar j = 0; j < 8; j++) begin : g_address_bit
-    assign address_bit[j][0] = fw_addr[j];
-    for (genvar l = 0; l < LANES; l++) begin : g_lane
-      assign address_bit[j][1 + l] = wr_addr[l][j];
-      assign address_bit[j][1 + LANES + l] = rd_addr[l][j];
-    end
-  end
-
-  for (genvar j = 0; j < 64; j++) begin : g_data_bit
-    for (genvar l = 0; l < LANES; l++) begin : g_lane
-      assign write_data_bit[j][l] = wr_data[l][j];
-    end
+  // Requesters' addresses and write data, in the order of the request vectors
+  assign requester_address[0] = 64'(fw_addr);
+  assign requester_data[0] = '0;
+  for (genvar l = 0; l < LANES; l++) begin : g_requester
+    assign requester_address[1 + l] = 64'(wr_addr[l]);
+    assign requester_address[1 + LANES + l] = 64'(rd_addr[l]);
+    assign requester_data[1 + l] = wr_data[l];
+    assign requester_data[1 + LANES + l] = '0;
   end
 
   // Enables
@@ -85,45 +98,33 @@ module mmvd_bank_arb
 
   // Addresses, held while a bank is idle
   for (genvar b = 0; b < BANKS; b++) begin : g_address
-    for (genvar j = 0; j < 8; j++) begin : g_bit
-      assign address_next[b][j] = |(bank_winner[b] & address_bit[j]);
-    end
+    logic [7:0] address_next;
+
+    assign address_next = 8'(first_value(bank_request[b], requester_address));
 
     always_ff @(posedge clk) begin
       if (bank_access[b]) begin
-        bank_addr[b] <= address_next[b];
+        bank_addr[b] <= address_next;
       end
     end
   end
 
-  // Fill data, one register a reference set
-  assign fill_set[0] = fw_valid && (fw_bank < 4'(SET1_BANK));
-  assign fill_set[1] = fw_valid && (fw_bank >= 4'(SET1_BANK));
-
-  for (genvar s = 0; s < 2; s++) begin : g_fill_data
-    always_ff @(posedge clk) begin
-      if (fill_set[s]) begin
-        set_wdata[s] <= fw_data;
-      end
-    end
-  end
-
+  // Fill data, one register a reference bank. A register shared by a set's six banks spanned
+  // 140 um or more of wire to their pins, so each bank gets its own, placed beside it.
   for (genvar b = 0; b < FILT_BANK; b++) begin : g_reference_data
-    assign bank_wdata[b] = set_wdata[b / SET1_BANK];
+    always_ff @(posedge clk) begin
+      if (bank_request[b][0]) begin
+        bank_wdata[b] <= fw_data;
+      end
+    end
   end
 
-  // Lane write data into the filtered banks
+  // Lane write data into the filtered banks. These registers load every cycle, because the banks
+  // read them only in a cycle that writes, and a load enable would put one more select with a
+  // fanout of 64 into the grant loop.
   for (genvar b = FILT_BANK; b < BANKS; b++) begin : g_filtered_data
-    logic [63:0] data_next;
-
-    for (genvar j = 0; j < 64; j++) begin : g_bit
-      assign data_next[j] = |(bank_winner[b][LANES:1] & write_data_bit[j]);
-    end
-
     always_ff @(posedge clk) begin
-      if (bank_write[b]) begin
-        bank_wdata[b] <= data_next;
-      end
+      bank_wdata[b] <= first_value(bank_request[b] & WRITES, requester_data);
     end
   end
 

@@ -1,7 +1,8 @@
-// Conflict check and fixed priority of the bank grant. Every bank gets a one-hot vector of its
-// requesters (fill, then the lanes' writes in lane order, then their reads in lane order), and a
-// requester wins when no earlier bit of its bank's vector is set. Each lane's grant is the OR of its
-// winning bits over the banks, so no path runs from one lane's decision to the next.
+// Conflict check and fixed priority of the bank grant. The order within a bank is the fill, then the
+// lanes' writes in lane order, then their reads in lane order. A lane's grant compares its bank with
+// every request ahead of it, pair by pair, straight from the request registers, so it never waits for
+// a bank's whole vector to resolve. The bank side gets each bank's vector of requests, and the arbiter
+// takes the first one.
 module mmvd_grant
   import mmvd_pkg::*;
 (
@@ -15,14 +16,46 @@ module mmvd_grant
   output logic [LANES-1:0]             wr_grant,
   output logic [BANKS-1:0]             bank_access,
   output logic [BANKS-1:0]             bank_write,
-  output logic [BANKS-1:0][2*LANES:0]  bank_winner
+  output logic [BANKS-1:0][2*LANES:0]  bank_request
 );
 
-  localparam int REQUESTS = 1 + 2 * LANES;
+  logic                          fill_reference;
+  logic [LANES-1:0][4:0]         write_target;
+  logic [LANES-1:0]              read_in_range;
+  logic [LANES-1:0]              write_in_range;
+  logic [LANES-1:0]              read_fill_hit;
+  logic [LANES-1:0][LANES-1:0]   read_write_hit;
+  logic [LANES-1:0][LANES-1:0]   read_read_hit;
+  logic [LANES-1:0][LANES-1:0]   write_write_hit;
 
-  logic [BANKS-1:0][REQUESTS-1:0] bank_request;
-  logic [LANES-1:0][BANKS-1:0]    read_won;
-  logic [LANES-1:0][BANKS-1:0]    write_won;
+  // Bank numbers as the bank registers count them
+  assign fill_reference = fw_bank < 4'(FILT_BANK);
+
+  for (genvar l = 0; l < LANES; l++) begin : g_target
+    assign write_target[l] = 5'(FILT_BANK) + 5'(wr_bank[l]);
+    assign read_in_range[l] = rd_bank[l] < 5'(BANKS);
+    assign write_in_range[l] = wr_bank[l] < 3'(BANKS - FILT_BANK);
+  end
+
+  // Pairwise conflicts with the requests ahead
+  for (genvar l = 0; l < LANES; l++) begin : g_conflict
+    assign read_fill_hit[l] = fw_valid && fill_reference && (rd_bank[l] == 5'(fw_bank));
+
+    for (genvar k = 0; k < LANES; k++) begin : g_other
+      assign read_write_hit[l][k] = wr_valid[k] && (rd_bank[l] == write_target[k]);
+      if (k < l) begin : g_ahead
+        assign read_read_hit[l][k] = rd_valid[k] && (rd_bank[k] == rd_bank[l]);
+        assign write_write_hit[l][k] = wr_valid[k] && (wr_bank[k] == wr_bank[l]);
+      end else begin : g_behind
+        assign read_read_hit[l][k] = 1'b0;
+        assign write_write_hit[l][k] = 1'b0;
+      end
+    end
+
+    assign rd_grant[l] = rd_valid[l] && read_in_range[l] && !read_fill_hit[l]
+                      && !(|read_write_hit[l]) && !(|read_read_hit[l]);
+    assign wr_grant[l] = wr_valid[l] && write_in_range[l] && !(|write_write_hit[l]);
+  end
 
   // Requests by bank, bit 0 fill, bits 1 to LANES writes, then reads
   for (genvar b = 0; b < BANKS; b++) begin : g_request
@@ -39,26 +72,8 @@ module mmvd_grant
       end
       assign bank_request[b][1 + LANES + l] = rd_valid[l] && (rd_bank[l] == 5'(b));
     end
-  end
-
-  // Fixed priority within each bank
-  for (genvar b = 0; b < BANKS; b++) begin : g_priority
-    assign bank_winner[b][0] = bank_request[b][0];
-    for (genvar i = 1; i < REQUESTS; i++) begin : g_bit
-      assign bank_winner[b][i] = bank_request[b][i] && !(|bank_request[b][i-1:0]);
-    end
     assign bank_access[b] = |bank_request[b];
     assign bank_write[b] = |bank_request[b][LANES:0];
-  end
-
-  // Grants back to the lanes
-  for (genvar l = 0; l < LANES; l++) begin : g_grant
-    for (genvar b = 0; b < BANKS; b++) begin : g_bank
-      assign write_won[l][b] = bank_winner[b][1 + l];
-      assign read_won[l][b] = bank_winner[b][1 + LANES + l];
-    end
-    assign wr_grant[l] = |write_won[l];
-    assign rd_grant[l] = |read_won[l];
   end
 
 endmodule
