@@ -13,3 +13,6 @@ LAYOUT = $(LAYOUT_TOOL) -exit
 EQUIVALENCE = $(TOOLS_DIR)/equiv.sh
 
 TOOL_VERSIONS = $(shell $(SYNTHESIS_TOOL) --version 2>/dev/null | head -1; $(LAYOUT_TOOL) -version 2>/dev/null | head -1)
+
+# Every command above, and the simulator of the four-state reset check, must be on the PATH
+TOOL_COMMANDS := $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) eqcheck poppy
