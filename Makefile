@@ -22,7 +22,7 @@ SYNTH_DIR := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
 
-.PHONY: all synth counts floorplan place picture check check-selftest equiv equiv-selftest early ci-flow clean FORCE
+.PHONY: all synth counts floorplan place picture check check-selftest equiv equiv-selftest early ci ci-function ci-flow tools-present clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture check
@@ -122,6 +122,21 @@ early: $(PLACE_DIR)/placed.def
 ci-flow:
 	$(MAKE) place
 	$(MAKE) -j 3 check equiv early EARLY_DIR=build/so_early THREADS=$$(( $(THREADS) / 2 )) SIGNOFF_JOBS=$$(( $(THREADS) / 2 ))
+
+# Function at sign-off: lock, design.json, every bench run and the mutants; the model's self-test and
+# the four-state reset check
+FUNCTION_DIR ?= build/so_function
+ci-function:
+	python3 model/test_model.py
+	signoff run signoff/mmvd.toml -j $(THREADS) --only lock,design,bench,mutants --out $(FUNCTION_DIR)
+	sh tools/reset_x_check.sh
+
+# Every tool of the flow is installed
+tools-present:
+	@for tool in $(TOOL_COMMANDS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+# Continuous integration: the README's test command
+ci: ci-function ci-flow
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIV_DIR) $(BUILD)/early
