@@ -22,7 +22,7 @@ named by their plusargs in design.json; cases are folders of tests/cases/.
      - high
      - A set is released only when every job of its candidate that reads it has had its last read granted, the
        step-3 filtering included (plan, Jobs and schedule).
-     - bench run ``case=workload`` (ratio -85, fill always valid, back-to-back CUs)
+     - bench run ``test=workload`` on case workload (ratio -85, fill always valid, back-to-back CUs)
    * - R2
      - The throughput count took every lane as busy; pairs held by their slower job, base tiles' writes on the
        read slot and an odd lane idle through steps 2 and 3 broke the budget at 3 and 5 lanes.
@@ -30,14 +30,15 @@ named by their plusargs in design.json; cases are folders of tests/cases/.
      - One lane an offset unless both lists need filtering; pairs of any two free lanes; writes in their own
        slot; the next candidate's step 2 overlaps step 3; a SATD context a lane. Recount in the plan, Cycle count,
        for 3, 4 and 5 lanes.
-     - ``FIGURE bi16_cycles`` of ``case=workload``, goal ``bi16_lane_cycles``
+     - ``FIGURE bi16_cycles`` of ``test=workload`` and the goal ``bi16_lane_cycles``; the plan's count, section
+       Cycle count
    * - R3
      - The flip-flop estimate missed the seven-row buffers, pair rows, skid buffers, SRAM output registers and SATD
        contexts, so area, utilization and the choice of LANES were off.
      - medium
      - Cells and flip-flops are counted by unit at the first synthesis, and the outline is derived from the
        measured area.
-     - first synthesis, recorded in runs/
+     - first synthesis, recorded in runs/first_synthesis.rst
    * - R4
      - The kit's 256x64 model ORs a write into the old word, so rewritten banks read old OR new from the second
        candidate on; the 128x64 ships no model.
@@ -48,38 +49,41 @@ named by their plusargs in design.json; cases are folders of tests/cases/.
      - A uni-predicted candidate on four lanes shared one SATD context between two offsets.
      - medium
      - Covered by R2: one list on one lane an offset and a context a lane.
-     - ``case=mix`` (uni-predicted list 0 and list 1 at every size)
+     - ``test=mix`` on case mix (uni-predicted list 0 and list 1 at every size)
    * - R6
      - A ratio of -3 gives list-1 offsets of 48 and 96 samples, outside the window.
      - medium
      - The ratio's magnitude is at most 1; a descriptor outside that is refused with the error bit.
-     - ``case=mix`` (ratios +1, -1, the smallest, one out of range)
+     - ``test=mix`` on case mix (ratios +-256, +-1, 257 refused)
    * - R7
      - With a two-stage synchronizer the ready registers cleared at the same edge as the logic behind them, so a
        beat could be taken at the edge where that logic was reset.
      - high
      - Readies and ``res_valid`` clear from the synchronizer's second stage, the logic from the third
        (interface, Resets), which states the edges at which a beat can still be taken and lost.
-     - bench reset runs (each reset mid-traffic at a random phase, valid high on every interface)
+     - ``test=reset_core`` and ``test=reset_min`` (reset at a random phase in traffic, valid high on every
+       interface, no ready after the fifth edge)
    * - R8
      - A registered ``res_ready`` made the result stage learn of a transfer one edge late, so each result was
        sent twice.
      - medium
      - ``res_ready`` drives the result register's hold directly.
-     - every bench run checks each result exactly once, with ``res_ready`` always high and stalled
+     - every bench run checks each result exactly once; ``test=stalls`` with ``res_ready`` always high and
+       stalled 40%
    * - R9
      - After a core reset the core copied the ring's configuration directly; an update in the same period tore
        the copy.
      - medium
      - The core asks for a copy through the handshake and keeps its readies low until it lands; the holding
        register is stable while a transfer is outstanding; a later update waits behind a pending flag.
-     - bench ring and reset runs (``ring_update`` at every clk phase of a transfer)
+     - ``test=xfer_core`` and ``test=xfer_update`` (a core reset and a ring update in each clk cycle of a
+       transfer), ``test=ring``
    * - R10
      - The macros' Liberty charges every clock edge, so with the specification's power added macro power reached
        115 mW.
      - medium
      - Each SRAM clock is gated by its access; the grid is sized for about 75 mW of macros.
-     - sign-off power and IR drop, first full pass
+     - sign-off power and IR drop at the first full pass (not yet run)
    * - R11
      - The limits set cells = 100,000, a ceiling three times the required size under sign-off's 1.5 ratio.
      - low
@@ -91,25 +95,25 @@ named by their plusargs in design.json; cases are folders of tests/cases/.
      - high
      - A refused CU still takes its 668 fill beats and 16 rows, which are discarded, and its error result leaves
        in descriptor order (interface, Handshakes and Descriptor).
-     - ``case=mix``: the CU after each refused descriptor is checked against the model
+     - ``test=mix`` on case mix: the CU after each refused descriptor is checked against the model
    * - S2
      - An asynchronous clear of the readies can change them inside the neighbour's setup window, and clearing from
        a synchronizer's first stage spreads a possibly metastable value over long wires.
      - high
      - Assertion and release both pass through three plain flip-flops; readies clear from the second, the logic
        from the third (plan, Clocks, resets and test).
-     - bench reset runs; crossings check at sign-off
+     - ``test=reset_core`` and ``test=reset_min``; the crossings check at sign-off (not yet run)
    * - S3
      - A ring reset during an outstanding transfer could clear the holding register while the core copies it,
        or let the next update reload it during the copy.
      - medium
      - The holding register has no reset; after a ring reset the ring side loads it only once the core's
        acknowledge is seen low, and a remembered update is dropped (interface, Resets).
-     - bench ring reset run during a transfer
+     - ``test=xfer_ring`` (a minimum ring reset in each clk cycle after an update) and ``test=reset_ring``
    * - S4
      - At a ratio of 1/4 the list-1 quarter-sample offset rounds to zero, and a step-2 copy would read the
        filtered banks while they still hold the previous candidate.
      - high
      - Step 2 always filters both lists from the reference set, whole or not; copies happen only in step 3
        (plan, Jobs and schedule).
-     - ``case=mix`` (ratios 128 and +-1, whose list-1 quarter-sample offsets round to zero)
+     - ``test=mix`` on case mix (ratios 128 and +-1, whose list-1 quarter-sample offsets round to zero)
