@@ -180,9 +180,24 @@ module mmvd_lane
 
   assign job_accept = job_valid && job_ready;
 
-  always_ff @(posedge gclk) begin
-    if (job_accept) begin
-      job_entry[job_tail] <= job;
+  // Averaging mode of each entry, decoded at acceptance to keep it off the output stage's path
+  logic [1:0] entry_stream;
+  logic [1:0] entry_bi;
+
+  for (genvar e = 0; e < 2; e++) begin : g_job
+    logic entry_clk;
+
+    mmvd_clock_gate u_clock_gate (
+      .clk(gclk),
+      .enable(job_accept && job_tail == 1'(e)),
+      .test_enable(scan_en),
+      .gclk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      job_entry[e] <= job;
+      entry_stream[e] <= job.kind == JOB_OFFSET && !job.a_filter;
+      entry_bi[e] <= job.kind == JOB_PAIR_PRI || (job.kind == JOB_OFFSET && job.b_used);
     end
   end
 
@@ -209,7 +224,6 @@ module mmvd_lane
   logic [1:0] walk_setup;
   logic walk_slot;
 
-  logic walk_base;
   logic walk_a_ref;
   logic walk_two;
   logic walk_wide;
@@ -266,17 +280,10 @@ module mmvd_lane
 
   logic [1:0] queue_count;
 
-  assign walk_base = job_entry[walk_slot].kind == JOB_BASE;
-  assign walk_a_ref = job_entry[walk_slot].kind != JOB_OFFSET || job_entry[walk_slot].a_filter;
-  assign walk_two = job_entry[walk_slot].kind == JOB_OFFSET && job_entry[walk_slot].b_used;
-  assign walk_wide = walk_base || job_entry[walk_slot].w16;
-  assign walk_tall = walk_base || job_entry[walk_slot].h16;
   assign walk_a_rows = walk_a_ref ? (walk_tall ? 5'd23 : 5'd15) : (walk_tall ? 5'd16 : 5'd8);
 
   assign a_mid = row_mid(a_row, walk_a_ref);
   assign b_mid = row_mid(b_row, 1'b0);
-  assign a_group = walk_a_ref ? 5'(6 * job_entry[walk_slot].cand + 3 * job_entry[walk_slot].a_list) : 5'(FILT_BANK + 3 * job_entry[walk_slot].a_list);
-  assign b_group = 5'(FILT_BANK + 3 * job_entry[walk_slot].b_list);
 
   // Span of a row: first word, sample offset and word count
   assign a_first_next = walk_a_ref ? {1'b0, div6(a_col)} : a_col[6:2];
@@ -310,28 +317,40 @@ module mmvd_lane
     end
   end
 
-  // Setup and list state
+  // Setup and list state. The walked job's fields are taken from the job port at acceptance, and
+  // the span and the first address in the two setup cycles that follow.
   always_ff @(posedge gclk) begin
-    if (walk_setup == 2'd2) begin
-      a_col <= 7'(job_entry[walk_slot].a_ix + 7'sd32);
-      a_row <= 7'(job_entry[walk_slot].a_iy + 7'sd32);
-      b_col <= 7'(job_entry[walk_slot].b_ix + 7'sd32);
-      b_row <= 7'(job_entry[walk_slot].b_iy + 7'sd32);
-    end else if (walk_setup == 2'd1) begin
+    if (job_accept) begin
+      walk_a_ref <= job.kind != JOB_OFFSET || job.a_filter;
+      walk_two <= job.kind == JOB_OFFSET && job.b_used;
+      walk_wide <= job.kind == JOB_BASE || job.w16;
+      walk_tall <= job.kind == JOB_BASE || job.h16;
+      if (job.kind != JOB_OFFSET || job.a_filter) begin
+        a_group <= 5'(6 * job.cand + 3 * job.a_list);
+      end else begin
+        a_group <= 5'(FILT_BANK + 3 * job.a_list);
+      end
+      b_group <= 5'(FILT_BANK + 3 * job.b_list);
+      a_col <= 7'(job.a_ix + 7'sd32);
+      a_row <= 7'(job.a_iy + 7'sd32);
+      b_col <= 7'(job.b_ix + 7'sd32);
+      b_row <= 7'(job.b_iy + 7'sd32);
+    end else if (walk_setup == 2'd2) begin
       a_first <= a_first_next;
       a_shift <= a_shift_next;
-      if (walk_a_ref) begin
-        a_words <= walk_wide ? ((a_shift_next <= 3'd1) ? 3'd4 : 3'd5) : ((a_shift_next <= 3'd3) ? 3'd3 : 3'd4);
-      end else begin
-        a_words <= walk_wide ? ((a_shift_next == 3'd0) ? 3'd4 : 3'd5) : ((a_shift_next == 3'd0) ? 3'd2 : 3'd3);
-      end
       a_base <= row_base(a_row, walk_a_ref);
-      a_bank <= mod3(8'(a_row) + 8'(a_first_next));
       b_first <= b_col[6:2];
       b_shift <= b_shift_next;
-      b_words <= walk_wide ? ((b_shift_next == 2'd0) ? 3'd4 : 3'd5) : ((b_shift_next == 2'd0) ? 3'd2 : 3'd3);
       b_base <= row_base(b_row, 1'b0);
-      b_bank <= mod3(8'(b_row) + 8'(b_col[6:2]));
+    end else if (walk_setup == 2'd1) begin
+      if (walk_a_ref) begin
+        a_words <= walk_wide ? ((a_shift <= 3'd1) ? 3'd4 : 3'd5) : ((a_shift <= 3'd3) ? 3'd3 : 3'd4);
+      end else begin
+        a_words <= walk_wide ? ((a_shift == 3'd0) ? 3'd4 : 3'd5) : ((a_shift == 3'd0) ? 3'd2 : 3'd3);
+      end
+      a_bank <= mod3(8'(a_row) + 8'(a_first));
+      b_words <= walk_wide ? ((b_shift == 2'd0) ? 3'd4 : 3'd5) : ((b_shift == 2'd0) ? 3'd2 : 3'd3);
+      b_bank <= mod3(8'(b_row) + 8'(b_first));
       a_count <= 5'd0;
       b_count <= 4'd0;
       walk_turn <= 1'b0;
@@ -409,7 +428,9 @@ module mmvd_lane
 
   // ---------------------------------------------------------------------------------------------
   // Request queue and credits. The request is presented from queue_head, and the choice of the
-  // next one is a 2:1 select on rd_grant between values prepared from registers.
+  // next one is a 2:1 select on rd_grant between values prepared from registers. Everything else
+  // that follows a grant (credits, the word's tag, the read event) works from the grant registered
+  // one cycle later, which keeps rd_grant's load small.
 
   request_t queue_head;
   request_t queue_next;
@@ -417,33 +438,41 @@ module mmvd_lane
   request_t head_if_refused;
   logic present_if_granted;
   logic present_if_refused;
+  logic granted;
+  word_tag_t granted_tag;
+  logic granted_end;
   logic [2:0] outstanding;
-  logic [2:0] outstanding_after_pop;
+  logic [2:0] in_use;
+  logic [2:0] in_use_after_pop;
   logic word_pop;
 
   assign head_if_granted = (queue_count == 2'd2) ? queue_next : emit_request;
   assign head_if_refused = (queue_count != 2'd0) ? queue_head : emit_request;
-  assign outstanding_after_pop = outstanding - 3'(word_pop);
-  assign present_if_granted = (queue_count == 2'd2 || emit) && outstanding_after_pop < 3'(CREDITS - 1);
-  assign present_if_refused = (queue_count != 2'd0 || emit) && outstanding_after_pop < 3'(CREDITS);
+  // The credit limits are compared before the pop, which comes late, and the pop picks the result.
+  assign in_use = outstanding + 3'(granted);
+  assign in_use_after_pop = in_use - 3'(word_pop);
+  assign present_if_granted = (queue_count == 2'd2 || emit) && (word_pop ? in_use < 3'(CREDITS) : in_use < 3'(CREDITS - 1));
+  assign present_if_refused = (queue_count != 2'd0 || emit) && (word_pop ? in_use <= 3'(CREDITS) : in_use < 3'(CREDITS));
 
   always_ff @(posedge gclk) begin
     if (core_rst) begin
       rd_valid <= 1'b0;
       queue_count <= 2'd0;
+      granted <= 1'b0;
       outstanding <= 3'd0;
     end else begin
       rd_valid <= rd_grant ? present_if_granted : present_if_refused;
       queue_count <= queue_count + 2'(emit) - 2'(rd_grant);
-      outstanding <= outstanding + 3'(rd_grant) - 3'(word_pop);
+      granted <= rd_grant;
+      outstanding <= in_use_after_pop;
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (rd_grant || queue_count == 2'd0) begin
-      queue_head <= rd_grant ? head_if_granted : head_if_refused;
-    end
-    if (emit && queue_count == 2'd1 && !rd_grant) begin
+    queue_head <= rd_grant ? head_if_granted : head_if_refused;
+    granted_tag <= queue_head.tag;
+    granted_end <= queue_head.job_end;
+    if (emit && queue_count == 2'd1) begin
       queue_next <= emit_request;
     end
   end
@@ -456,59 +485,93 @@ module mmvd_lane
     if (core_rst) begin
       reads_done <= 1'b0;
     end else begin
-      reads_done <= rd_grant && queue_head.job_end;
+      reads_done <= granted && granted_end;
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (rd_grant && queue_head.job_end) begin
-      reads_done_cand <= job_entry[queue_head.tag.slot].cand;
-      reads_done_ref <= job_entry[queue_head.tag.slot].kind != JOB_OFFSET || job_entry[queue_head.tag.slot].a_filter;
-      reads_done_filt <= job_entry[queue_head.tag.slot].kind == JOB_OFFSET && (!job_entry[queue_head.tag.slot].a_filter || job_entry[queue_head.tag.slot].b_used);
+    if (granted && granted_end) begin
+      reads_done_cand <= job_entry[granted_tag.slot].cand;
+      reads_done_ref <= job_entry[granted_tag.slot].kind != JOB_OFFSET || job_entry[granted_tag.slot].a_filter;
+      reads_done_filt <= job_entry[granted_tag.slot].kind == JOB_OFFSET && (!job_entry[granted_tag.slot].a_filter || job_entry[granted_tag.slot].b_used);
     end
   end
 
   // ---------------------------------------------------------------------------------------------
-  // Input buffer: tags are written at the grant, data on return, in the same slot order
+  // Input buffer: tags are written after the grant, data on return, in the same slot order. The
+  // slot pointers are one-hot and the empty flag is a register, which keeps the read short.
 
   logic [63:0] buffer_data [CREDITS];
   word_tag_t buffer_tag [CREDITS];
-  logic [2:0] tag_write;
-  logic [2:0] data_write;
-  logic [2:0] buffer_read;
+  logic [CREDITS-1:0] tag_write;
+  logic [CREDITS-1:0] data_write;
+  logic [CREDITS-1:0] buffer_read;
   logic [2:0] arrived;
+  logic [2:0] arrived_next;
+  logic buffer_empty;
 
   logic word_valid;
   logic [63:0] word_data;
   word_tag_t word_tag;
   logic [2:0] word_index;
 
-  function automatic logic [2:0] next_slot(input logic [2:0] slot);
-    return (slot == 3'(CREDITS - 1)) ? 3'd0 : slot + 3'd1;
+  function automatic logic [CREDITS-1:0] next_slot(input logic [CREDITS-1:0] slot);
+    return {slot[CREDITS-2:0], slot[CREDITS-1]};
   endfunction
 
-  assign word_valid = arrived != 3'd0 || rd_data_valid;
-  assign word_data = (arrived == 3'd0) ? rd_data : buffer_data[buffer_read];
-  assign word_tag = buffer_tag[buffer_read];
+  assign word_valid = !buffer_empty || rd_data_valid;
+  assign arrived_next = arrived + 3'(rd_data_valid) - 3'(word_pop);
 
-  always_ff @(posedge gclk) begin
-    if (rd_grant) begin
-      buffer_tag[tag_write] <= queue_head.tag;
+  always_comb begin
+    word_data = buffer_empty ? rd_data : '0;
+    word_tag = '0;
+    for (int e = 0; e < CREDITS; e++) begin
+      if (buffer_read[e]) begin
+        word_tag = word_tag | buffer_tag[e];
+        if (!buffer_empty) begin
+          word_data = word_data | buffer_data[e];
+        end
+      end
     end
-    if (rd_data_valid) begin
-      buffer_data[data_write] <= rd_data;
+  end
+
+  for (genvar e = 0; e < CREDITS; e++) begin : g_buffer
+    logic tag_clk;
+    logic data_clk;
+
+    mmvd_clock_gate u_tag_gate (
+      .clk(gclk),
+      .enable(granted && tag_write[e]),
+      .test_enable(scan_en),
+      .gclk(tag_clk)
+    );
+
+    mmvd_clock_gate u_data_gate (
+      .clk(gclk),
+      .enable(rd_data_valid && data_write[e]),
+      .test_enable(scan_en),
+      .gclk(data_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      buffer_tag[e] <= granted_tag;
+    end
+
+    always_ff @(posedge data_clk) begin
+      buffer_data[e] <= rd_data;
     end
   end
 
   always_ff @(posedge gclk) begin
     if (core_rst) begin
-      tag_write <= 3'd0;
-      data_write <= 3'd0;
-      buffer_read <= 3'd0;
+      tag_write <= CREDITS'(1);
+      data_write <= CREDITS'(1);
+      buffer_read <= CREDITS'(1);
       arrived <= 3'd0;
+      buffer_empty <= 1'b1;
       word_index <= 3'd0;
     end else begin
-      if (rd_grant) begin
+      if (granted) begin
         tag_write <= next_slot(tag_write);
       end
       if (rd_data_valid) begin
@@ -518,7 +581,8 @@ module mmvd_lane
         buffer_read <= next_slot(buffer_read);
         word_index <= word_tag.row_end ? 3'd0 : word_index + 3'd1;
       end
-      arrived <= arrived + 3'(rd_data_valid) - 3'(word_pop);
+      arrived <= arrived_next;
+      buffer_empty <= arrived_next == 3'd0;
     end
   end
 
@@ -532,7 +596,6 @@ module mmvd_lane
   logic head_offset;
   logic head_wide;
   logic head_tall;
-  logic head_bi;
   logic head_vout;
   logic head_held_x;
   logic head_held_y;
@@ -547,7 +610,6 @@ module mmvd_lane
   assign head_offset = head_valid && job_entry[job_head].kind == JOB_OFFSET;
   assign head_wide = job_entry[job_head].kind == JOB_BASE || job_entry[job_head].w16;
   assign head_tall = job_entry[job_head].kind == JOB_BASE || job_entry[job_head].h16;
-  assign head_bi = head_pri || (head_offset && job_entry[job_head].b_used);
   assign head_vout = head_valid && !(head_offset && !job_entry[job_head].a_filter);
   assign head_held_x = head_offset && !job_entry[job_head].a_filter && job_entry[job_head].b_used;
   assign head_held_y = head_pri || (head_offset && job_entry[job_head].a_filter && job_entry[job_head].b_used);
@@ -566,7 +628,8 @@ module mmvd_lane
   logic is_filter_word;
   logic copy_has_group;
   logic [1:0] copy_group_index;
-  logic [63:0] copy_prev;
+  logic [47:0] copy_prev;
+  logic copy_clk;
   logic [63:0] copy_group;
   logic [9:0] rotated [6];
 
@@ -621,16 +684,21 @@ module mmvd_lane
       copy_group[16*m +: 16] = word_data[16*m +: 16];
       for (int s = 1; s < 4; s++) begin
         if (word_tag.shift[1:0] == 2'(s)) begin
-          copy_group[16*m +: 16] = (m + s < 4) ? copy_prev[16*(m+s) +: 16] : word_data[16*(m+s-4) +: 16];
+          copy_group[16*m +: 16] = (m + s < 4) ? copy_prev[16*(m+s-1) +: 16] : word_data[16*(m+s-4) +: 16];
         end
       end
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (word_pop && !is_filter_word) begin
-      copy_prev <= word_data;
-    end
+  mmvd_clock_gate u_copy_gate (
+    .clk(gclk),
+    .enable(word_pop && !is_filter_word),
+    .test_enable(scan_en),
+    .gclk(copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    copy_prev <= word_data[63:16];
   end
 
   // Window word rotated so that sample j of the row always takes rotated sample j mod 6
@@ -645,13 +713,18 @@ module mmvd_lane
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (word_pop && is_filter_word) begin
-      for (int j = 0; j < 23; j++) begin
-        if (3'((5'(j) + 5'(word_tag.shift)) / 5'd6) == word_index) begin
-          assembly[j] <= rotated[j % 6];
-        end
-      end
+  for (genvar j = 0; j < 23; j++) begin : g_assembly
+    logic sample_clk;
+
+    mmvd_clock_gate u_clock_gate (
+      .clk(gclk),
+      .enable(word_pop && is_filter_word && 3'((5'(j) + 5'(word_tag.shift)) / 5'd6) == word_index),
+      .test_enable(scan_en),
+      .gclk(sample_clk)
+    );
+
+    always_ff @(posedge sample_clk) begin
+      assembly[j] <= rotated[j % 6];
     end
   end
 
@@ -667,19 +740,28 @@ module mmvd_lane
   logic [1:0] hrow_group;
   logic hrow_slot;
   logic hrow_out;
+  logic [1:0] hrow_px;
+  logic [1:0] hrow_py;
+  logic hrow_wide;
   logic [4:0] row_count;
   logic [4:0] assembly_rows;
 
+  logic hrow_clk;
+  logic advance_clk;
+  logic rows_clk;
+
   logic [109:0] hfilt_samples;
-  logic [63:0] hfilt_result;
-  logic [63:0] seven_rows [28];
-  logic [511:0] vfilt_rows;
+  logic [59:0] hfilt_result;
+  logic [59:0] seven_rows [28];
+  logic [479:0] vfilt_rows;
   logic [63:0] vfilt_result;
 
   // Tags of the four stages: hfilt first and second, vfilt first and second
   logic [3:0] stage_valid;
   logic [3:0] stage_slot;
   logic [1:0] stage_out;
+  logic [1:0] stage_py [2];
+  logic [1:0] stage_wide;
   logic [1:0] stage_group [4];
 
   assign assembly_rows = (job_entry[assembly_slot].kind == JOB_BASE || job_entry[assembly_slot].h16) ? 5'd23 : 5'd15;
@@ -711,16 +793,32 @@ module mmvd_lane
     end
   end
 
-  always_ff @(posedge gclk) begin
+  mmvd_clock_gate u_hrow_gate (
+    .clk(gclk),
+    .enable(assembly_move || (filter_advance && hrow_valid)),
+    .test_enable(scan_en),
+    .gclk(hrow_clk)
+  );
+
+  always_ff @(posedge hrow_clk) begin
     if (assembly_move) begin
       hrow <= assembly;
-      hrow_group <= 2'd0;
-      hrow_slot <= assembly_slot;
-      hrow_out <= row_count >= 5'd7;
-    end else if (filter_advance && hrow_valid) begin
+    end else begin
       for (int j = 0; j < 19; j++) begin
         hrow[j] <= hrow[j + 4];
       end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (assembly_move) begin
+      hrow_group <= 2'd0;
+      hrow_slot <= assembly_slot;
+      hrow_out <= row_count >= 5'd7;
+      hrow_px <= job_entry[assembly_slot].a_px;
+      hrow_py <= job_entry[assembly_slot].a_py;
+      hrow_wide <= job_entry[assembly_slot].kind == JOB_BASE || job_entry[assembly_slot].w16;
+    end else if (filter_advance && hrow_valid) begin
       hrow_group <= hrow_group + 2'd1;
     end
   end
@@ -731,35 +829,47 @@ module mmvd_lane
     end
   end
 
-
-  mmvd_hfilt u_hfilt (
+  mmvd_clock_gate u_advance_gate (
     .clk(gclk),
     .enable(filter_advance),
-    .phase(job_entry[hrow_slot].a_px),
+    .test_enable(scan_en),
+    .gclk(advance_clk)
+  );
+
+  mmvd_hfilt u_hfilt (
+    .clk(advance_clk),
+    .phase(hrow_px),
     .samples(hfilt_samples),
     .result(hfilt_result)
   );
 
-  always_comb begin
-    for (int k = 0; k < 7; k++) begin
-      vfilt_rows[64*k +: 64] = seven_rows[4*k];
+  // Seven rows of h + 8192, a group of four a stage. The flip-flops have an inverted output
+  // only, so every other stage holds the complement and the shift needs no inverters. The stages
+  // read by the filter (27 - 4k) all hold the complement.
+  mmvd_clock_gate u_rows_gate (
+    .clk(gclk),
+    .enable(filter_advance && stage_valid[1]),
+    .test_enable(scan_en),
+    .gclk(rows_clk)
+  );
+
+  always_ff @(posedge rows_clk) begin
+    for (int i = 0; i < 27; i++) begin
+      seven_rows[i] <= ~seven_rows[i + 1];
     end
-    vfilt_rows[511:448] = hfilt_result;
+    seven_rows[27] <= hfilt_result;
   end
 
-  always_ff @(posedge gclk) begin
-    if (filter_advance && stage_valid[1]) begin
-      for (int i = 0; i < 27; i++) begin
-        seven_rows[i] <= seven_rows[i + 1];
-      end
-      seven_rows[27] <= hfilt_result;
+  always_comb begin
+    for (int k = 0; k < 7; k++) begin
+      vfilt_rows[60*k +: 60] = ~seven_rows[4*k];
     end
+    vfilt_rows[479:420] = hfilt_result;
   end
 
   mmvd_vfilt u_vfilt (
-    .clk(gclk),
-    .enable(filter_advance),
-    .phase(job_entry[stage_slot[1]].a_py),
+    .clk(advance_clk),
+    .phase(stage_py[1]),
     .rows(vfilt_rows),
     .result(vfilt_result)
   );
@@ -770,20 +880,21 @@ module mmvd_lane
     end else if (filter_advance) begin
       stage_valid[0] <= hrow_valid;
       stage_valid[1] <= stage_valid[0];
-      stage_valid[2] <= stage_valid[1] && stage_out[1] && ((job_entry[stage_slot[1]].kind == JOB_BASE || job_entry[stage_slot[1]].w16) || !stage_group[1][1]);
+      stage_valid[2] <= stage_valid[1] && stage_out[1] && (stage_wide[1] || !stage_group[1][1]);
       stage_valid[3] <= stage_valid[2];
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (filter_advance) begin
-      stage_slot <= {stage_slot[2:0], hrow_slot};
-      stage_out <= {stage_out[0], hrow_out};
-      stage_group[0] <= hrow_group;
-      stage_group[1] <= stage_group[0];
-      stage_group[2] <= stage_group[1];
-      stage_group[3] <= stage_group[2];
-    end
+  always_ff @(posedge advance_clk) begin
+    stage_slot <= {stage_slot[2:0], hrow_slot};
+    stage_out <= {stage_out[0], hrow_out};
+    stage_wide <= {stage_wide[0], hrow_wide};
+    stage_py[0] <= hrow_py;
+    stage_py[1] <= stage_py[0];
+    stage_group[0] <= hrow_group;
+    stage_group[1] <= stage_group[0];
+    stage_group[2] <= stage_group[1];
+    stage_group[3] <= stage_group[2];
   end
 
   assign filter_advance = !stage_valid[3] || vout_take;
@@ -792,7 +903,7 @@ module mmvd_lane
   // Row buffers: held copy rows and pair rows in turn, a pair secondary's output row, or a base
   // tile's write queue (row 0, one entry a group)
 
-  logic [255:0] row_buffer [2];
+  logic [255:0] row_buffer_n [2];
   logic [63:0] group_bus;
   logic [63:0] held_group;
   logic [1:0] out_group;
@@ -806,24 +917,34 @@ module mmvd_lane
 
   assign held_write_group = copy_group_index;
   assign group_bus = (head_base || head_sec) ? vfilt_result : copy_group;
-  assign held_group = row_buffer[row_read][64*out_group +: 64];
+  assign held_group = ~row_buffer_n[row_read][64*out_group +: 64];
   assign pair_take = pair_in_valid && pair_in_ready;
 
   assign pair_in_ready = head_pri && !row_full[row_write] && pair_count != {1'b0, head_last_row} + 5'd1;
   assign pair_in_from = job_entry[job_head].partner;
 
-  always_ff @(posedge gclk) begin
-    for (int d = 0; d < 2; d++) begin
-      if (pair_take && row_write == 1'(d)) begin
-        row_buffer[d] <= pair_in_row;
-      end
-      for (int g = 0; g < 4; g++) begin
-        if (held_write && row_write == 1'(d) && held_write_group == 2'(g)) begin
-          row_buffer[d][64*g +: 64] <= group_bus;
-        end
-        if (d == 0 && vout_take && (head_base || head_sec) && out_group == 2'(g)) begin
-          row_buffer[d][64*g +: 64] <= group_bus;
-        end
+  // A gate a group: a pair row loads all four groups, a held or output group one. The rows are
+  // kept inverted, as are the context row and the write data, so that the inverted output of the
+  // flip-flops gives the readers and the ports their true value without inverters.
+  for (genvar d = 0; d < 2; d++) begin : g_row
+    for (genvar g = 0; g < 4; g++) begin : g_group
+      logic pair_load;
+      logic group_load;
+      logic group_clk;
+
+      assign pair_load = pair_take && row_write == 1'(d);
+      assign group_load = (held_write && row_write == 1'(d) && held_write_group == 2'(g))
+          || (d == 0 && vout_take && (head_base || head_sec) && out_group == 2'(g));
+
+      mmvd_clock_gate u_clock_gate (
+        .clk(gclk),
+        .enable(pair_load || group_load),
+        .test_enable(scan_en),
+        .gclk(group_clk)
+      );
+
+      always_ff @(posedge group_clk) begin
+        row_buffer_n[d][64*g +: 64] <= ~(pair_load ? pair_in_row[64*g +: 64] : group_bus);
       end
     end
   end
@@ -905,11 +1026,11 @@ module mmvd_lane
   end
 
   // Average of two lists or rounding of one
-  assign average_first = head_held_x ? held_group : (head_stream ? copy_group : vfilt_result);
-  assign average_second = head_held_x ? copy_group : held_group;
+  assign average_first = entry_stream[job_head] ? copy_group : vfilt_result;
+  assign average_second = held_group;
 
   mmvd_biavg u_biavg (
-    .bi(head_bi),
+    .bi(entry_bi[job_head]),
     .first(average_first),
     .second(average_second),
     .pred(average_pred)
@@ -919,12 +1040,21 @@ module mmvd_lane
   assign pq_push = out_take && !head_base && !head_sec;
   assign pq_pop = pq_count_q != 2'd0 && (!ctx_valid || ctx_ready);
 
-  always_ff @(posedge gclk) begin
-    if (pq_push) begin
-      pq_pred[pq_write] <= average_pred;
-      pq_group[pq_write] <= out_group;
-      pq_end[pq_write] <= out_group == head_last_group;
-      pq_last[pq_write] <= out_row == head_last_row;
+  for (genvar e = 0; e < 2; e++) begin : g_pq
+    logic entry_clk;
+
+    mmvd_clock_gate u_clock_gate (
+      .clk(gclk),
+      .enable(pq_push && pq_write == 1'(e)),
+      .test_enable(scan_en),
+      .gclk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      pq_pred[e] <= average_pred;
+      pq_group[e] <= out_group;
+      pq_end[e] <= out_group == head_last_group;
+      pq_last[e] <= out_row == head_last_row;
     end
   end
 
@@ -950,13 +1080,27 @@ module mmvd_lane
     end
   end
 
+  logic [159:0] ctx_row_n;
+
+  assign ctx_row = ~ctx_row_n;
+
+  for (genvar g = 0; g < 4; g++) begin : g_ctx
+    logic group_clk;
+
+    mmvd_clock_gate u_clock_gate (
+      .clk(gclk),
+      .enable(pq_pop && pq_group[pq_read] == 2'(g)),
+      .test_enable(scan_en),
+      .gclk(group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      ctx_row_n[40*g +: 40] <= ~pq_pred[pq_read];
+    end
+  end
+
   always_ff @(posedge gclk) begin
     if (pq_pop) begin
-      for (int g = 0; g < 4; g++) begin
-        if (pq_group[pq_read] == 2'(g)) begin
-          ctx_row[40*g +: 40] <= pq_pred[pq_read];
-        end
-      end
       ctx_last <= pq_last[pq_read];
     end
   end
@@ -978,7 +1122,7 @@ module mmvd_lane
   end
 
   assign pair_out_valid = sec_full;
-  assign pair_out_row = row_buffer[0];
+  assign pair_out_row = ~row_buffer_n[0];
   assign pair_out_to = job_entry[job_head].partner;
 
   // ---------------------------------------------------------------------------------------------
@@ -1050,13 +1194,23 @@ module mmvd_lane
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (write_load) begin
-      wr_data <= row_buffer[0][64*write_group +: 64];
-      wr_bank <= 3'(3 * job_entry[job_head].a_list) + 3'(mod3(8'(write_bank0) + 8'(write_group)));
-      wr_addr <= write_base + 8'(word_offset(write_word, write_mid, 1'b0));
-      write_last <= write_row == 4'd15 && write_group == 2'd3;
-    end
+  logic write_clk;
+  logic [63:0] wr_data_n;
+
+  assign wr_data = ~wr_data_n;
+
+  mmvd_clock_gate u_write_gate (
+    .clk(gclk),
+    .enable(write_load),
+    .test_enable(scan_en),
+    .gclk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    wr_data_n <= row_buffer_n[0][64*write_group +: 64];
+    wr_bank <= 3'(3 * job_entry[job_head].a_list) + 3'(mod3(8'(write_bank0) + 8'(write_group)));
+    wr_addr <= write_base + 8'(word_offset(write_word, write_mid, 1'b0));
+    write_last <= write_row == 4'd15 && write_group == 2'd3;
   end
 
   always_ff @(posedge gclk) begin
