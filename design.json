@@ -66,7 +66,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +case=workload +lanes=4",
+      "+test=workload +case=workload +lanes=3",
       "+test=mix +case=mix",
       "+test=mix +case=range",
       "+test=stalls +case=mix +stall=30 +runahead +seed=3",

@@ -1,7 +1,7 @@
 package mmvd_pkg;
 
   // sizing
-  parameter int LANES = 4;
+  parameter int LANES = 3;
   localparam int LANE_BITS = 3;
   localparam int BANKS = 18;
   localparam int RD_LATENCY = 5;
