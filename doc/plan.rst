@@ -408,16 +408,21 @@ with about 437 ps for its logic. An 8-tap filter is two pipeline stages.
 Size
 ----
 
-The sizing parameter ``LANES`` in ``mmvd_pkg`` takes 3 to 5; the first synthesis counts cells and flip-flops
-by unit, and ``LANES`` is set to come nearest 50,000 cells among the counts whose cycle budget holds. The
-outline follows from the measured area (section Floorplan).
+The sizing parameter ``LANES`` in ``mmvd_pkg`` takes 3 to 5, and is set to come nearest 50,000 cells among
+the counts whose cycle budget holds. After the lanes and the SATD unit were reworked for area, synthesis at the
+slow corner gave 77,940 cells at 3 lanes, 100,377 at 4 and 114,545 at 5, and the workload held its budget at every
+count (18,777 lane cycles at 3 lanes), so ``LANES`` is 3. A lane is about 14,200 cells and 4,200 flip-flops, most of
+them the seven-row buffer, the two row buffers and the input buffer that the schedule needs; the SATD unit with
+three contexts is about 14,100 cells.
 
 Floorplan
 ---------
 
 The die is an L: a W x H rectangle (W = 1.2 H) less its north-east quarter, where the motion-search window
 buffer of the core sits. Utilization is (standard cells + macros) / (area of the L), 46%, which leaves tracks
-for the crossbars. The 18 256x64 banks wrap around the notch: west of it a 4 x 3 array (set 0 in the upper rows,
+for the crossbars. The outline is sized from the synthesized area plus the scan cells' extra area and 6% for taps
+and repair. At 3 lanes that is 16,500 um2 of placed standard cells and 13,363 um2 of macros in an L of 64,999
+um2, so W x H is 322.3 x 268.9 um and the notch 161.1 x 134.5 um. The 18 256x64 banks wrap around the notch: west of it a 4 x 3 array (set 0 in the upper rows,
 the filtered banks in the lower), pin edges facing west onto channels; south of it set 1 as a row of six banks
 in back-to-back pairs whose pin channels open south. Lanes, arbiter and crossbars sit in the elbow south-west of
 the inner corner, with the lanes spread along the south band; each set's first read mux and register sit at the

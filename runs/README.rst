@@ -1,0 +1,88 @@
+Runs
+====
+
+One row for each run that decided something, newest last. Slack figures are at SS with ideal clocks (no tree
+yet), timed by the layout tool's own timer on the placed netlist with estimated parasitics; the sign-off command
+has not timed a layout yet. Overflow is that of the global-route estimate at placement. No run has reached
+detailed routing, so there is no DRC count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - LANES
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - first synthesis
+     - 76bee80
+     - 4
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 22,900 (154,596 cells)
+     - first_synthesis.rst
+   * - first placement
+     - 17c27b2 on 76bee80
+     - 4
+     - placement, no repair
+     - -144.6
+     - -466.1
+     - -4.1
+     - 1 track
+     - not routed
+     - 22,900 synthesized
+     - placement.rst
+   * - placement with repair
+     - 437bb72
+     - 4
+     - placement, repair
+     - +37.7
+     - 0
+     - -5.3
+     - 0
+     - not routed
+     - 104,916 cells synthesized
+     - placement.rst
+   * - grant loop region
+     - 462547d
+     - 4
+     - placement, repair
+     - +28.2 (loop +157.6)
+     - 0
+     - -3.0
+     - 0
+     - not routed
+     - 33,050 synthesized, SRAMs included
+     - placement.rst
+   * - SATD and lane rework
+     - e00e338
+     - 3, 4, 5
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 26,709 at 3 lanes (77,940 cells)
+     - satd_area.rst, lane_area.rst
+   * - trial netlist at LANES = 3
+     - c1f0fe5
+     - 3
+     - placement, repair
+     - +4.0 (loop +152.5)
+     - 0
+     - -5.6
+     - 2 tracks
+     - not routed
+     - 16,546 placed standard cells, 46.0% of the L
+     - placement.rst
