@@ -1,0 +1,62 @@
+Mutants
+=======
+
+``signoff run signoff/mmvd.toml -j 8 --only bench,mutants`` on commit f59d62a (LANES = 3): bench 16 of 16,
+mutants PASS, 26 of 30 caught over all modules and the control bar met. It took 2 min 14 s.
+
+The first run, one commit earlier, caught 25 of 30 (83%, under the 85% bar). One survivor held bit 9 of the cost
+unit's shifted lambda x rate product at 0, and no case made a winner's product reach 2^16. The mix case's first
+configuration now has lambda 0x2000, so that winners such as its CU 1 (rate 9, product 73,728) carry the bit, and
+the mutant is caught.
+
+Survivors of the passing run, and why each lives (numbers are those of mutants.csv for the default draw):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - reading
+     - state
+   * - 4: clock gate test enable held at 0 on row 1 of SATD context 0
+     - shows only while ``scan_en`` is high. Scan mode replaces the state of every flip-flop, so only a core
+       reset defines the core again, and the reset clears the context's valid bits, after which every row is
+       written before it is read. While the core is idle the valid bits are already clear. The xfer_ring run now
+       raises ``scan_en`` for six clk cycles with the core idle three times, each followed by a core reset and
+       checked results from CU 0, and the mutant still lives, as expected. The command would set such a mutant
+       aside when [[inserted]] holds the pin at 0, but its analysis could not run on this design (it stops at the
+       RTL's inferred memories)
+     - no input reaches it, not proved
+   * - 5: ``pair_in_from == 0`` held false in lane 0's ``pair_out_ready``
+     - a pair takes the two lowest free lanes with the primary lowest, so lane 0 is never a secondary; no input
+       reaches it
+     - equivalent in function, not proved
+   * - 11: bit 3 of lane 2's write target inverted in one lane's read-against-write conflict check
+     - that lane compares a write of lane 2 to filtered bank 12 to 15 as one to bank 4 to 7. The schedule never reads a
+       filtered bank in the cycle a lane writes it, so the missed conflict never arises, and what is left are
+       stray refusals of reads of banks 4 to 7. These move the cycle of a grant and so the timing of results,
+       which the interface leaves free, and never a result or the order of results
+     - weakness: no bench check of the arbiter's refusals, since no port shows them
+   * - 22: address bit 1 of original bank 1 inverted at every access
+     - writes and reads use the same permuted address, so the bank holds the same rows
+     - equivalent in function, not proved
+   * - 95: core reset held off for ``org_we`` of the original writer (reset stage 3 stuck at 1 in its
+       ``if (core_rst)``)
+     - ``org_we`` then follows ``return_valid`` one cycle late, and ``return_valid`` is cleared at the first edge
+       of the reset, so the mutant adds at most one ``org_we`` pulse in the first cycle of a core reset, when a
+       copy was in flight. ``copy_ready`` has its own reset and ignores it, and ``copy_start`` is cleared with
+       the rest of the writer. The pulse writes one word into the SATD unit's original copy, which has no reset,
+       and that copy is rewritten in full (8 rows a band, in order) before ``copy_ready`` lets the sequencer
+       start the next CU's offsets. After the minimum low time of 4 clk cycles nothing differs. The bench's core
+       resets in traffic (reset_core, xfer_core, xfer_update) cut copies in flight and the mutant lives through
+       all of them
+     - no input reaches it, not proved
+   * - 104: lane 1's ``job_accept`` held at 0 as the condition of the setup block, for ``b_first``
+     - ``b_first`` is loaded only when ``walk_setup`` is 2 and holds at a job acceptance. With the condition
+       forced off, an acceptance falls through to the ``walk_setup == 2`` test, which is false in that cycle,
+       because a job is accepted only while ``walk_busy`` is low and ``walk_setup`` is nonzero only while
+       ``walk_busy`` is high (both are set together and ``walk_busy`` clears only when ``walk_setup`` is 0).
+       So ``b_first`` holds in both designs
+     - equivalent in function, not proved
+   * - 107: ``block_done && last_block`` held true for ``sv_cu``
+     - ``sv_cu`` is read only with ``sv_valid``, after the offset's last block, when both values agree
+     - equivalent in function, not proved
