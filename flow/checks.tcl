@@ -1,7 +1,7 @@
 # Stop rules of the flow, run after each stage
 
-# An SDC query that matches nothing stops the flow. The signoff helper's own
-# queries by -of_objects, -filter or -quiet may come back empty and are left alone.
+# An SDC query that matches nothing stops the flow. Queries by -of_objects, -filter or -quiet, which the
+# sign-off command's SDC procedures make, may come back empty and are left alone.
 proc read_sdc_strict {file} {
   set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   foreach query $queries {
@@ -32,12 +32,21 @@ proc check_endpoints {} {
   with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}
   set faults {}
   set unstitched 0
+  set unloaded 0
+  set block [ord::get_db_block]
   foreach line [split $text \n] {
     set pin_name [string trim $line]
     if {$pin_name eq "" || [string match "Warning:*" $pin_name]} continue
+    # An input port that drives nothing (unused descriptor bits) starts no path. After the tree the
+    # timer lists such ports, whose delays then name a reference pin, among the unconstrained endpoints.
+    set port [$block findBTerm $pin_name]
+    if {$port ne "NULL" && [$port getIoType] eq "INPUT" && [llength [[$port getNet] getITerms]] == 0} {
+      incr unloaded
+      continue
+    }
     if {[regexp {^(.*)/SI$} $pin_name -> inst_name]} {
-      set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]]
-      if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst $inst_name] }
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+      if {$inst eq "NULL"} { set inst [$block findInst $inst_name] }
       if {$inst ne "NULL" && [[$inst findITerm SI] getNet] eq "NULL"} {
         incr unstitched
         continue
@@ -46,6 +55,7 @@ proc check_endpoints {} {
     lappend faults $pin_name
   }
   if {$unstitched} { puts "timing: $unstitched scan inputs wait for their chains" }
+  if {$unloaded} { puts "timing: $unloaded input ports drive nothing" }
   if {[llength $faults]} {
     puts [join [lrange $faults 0 49] \n]
     error "timing: [llength $faults] unconstrained endpoints"
