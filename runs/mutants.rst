@@ -60,3 +60,9 @@ Survivors of the passing run, and why each lives (numbers are those of mutants.c
    * - 107: ``block_done && last_block`` held true for ``sv_cu``
      - ``sv_cu`` is read only with ``sv_valid``, after the offset's last block, when both values agree
      - equivalent in function, not proved
+
+With the scan stretch in the xfer_ring run, the same command with ``-j 6`` in a clone of commit 22b303d caught 26
+of 30 again with the control bar met, and left the same seven survivors. The bench passed 16 of 16 items with
+38.6 s of RTL simulation (rtl_simulation_s, against 39.3 s before the change in the same clone). Mutants 4, 95 and
+104, each run alone in xfer_ring, passed through all three scan stretches. The stretch was not run on a netlist,
+since no final netlist with scan chains exists yet.

@@ -250,6 +250,10 @@ module mmvd_tb;
     endcase
   endfunction
 
+  // Scan mode, after which no output is defined until a core reset has acted
+  bit scan_quiet = 1'b0;
+  int scan_stretches = 0;
+
   // Core reset bookkeeping
   bit core_rst_seen = 1'b0;
   longint rst_fall_cyc = 0;
@@ -445,7 +449,7 @@ module mmvd_tb;
     end
 
     // A result needs a CU
-    if (res_valid === 1'b1 && running && (rst_n || (epoch > 0 && cyc + 1 - rst_fall_cyc < 5))) begin
+    if (res_valid === 1'b1 && running && !scan_quiet && (rst_n || (epoch > 0 && cyc + 1 - rst_fall_cyc < 5))) begin
       if (res_count >= taken[DESC]) begin
         fail($sformatf("res_valid high with no CU outstanding (%0d descriptors taken and %0d results given since reset), res_data 0x%016h",
                        taken[DESC], res_count, res_data));
@@ -453,7 +457,7 @@ module mmvd_tb;
     end
 
     // A result waits for its handshake
-    if (res_stalled && rst_n && !awaiting_ready) begin
+    if (res_stalled && rst_n && !awaiting_ready && !scan_quiet) begin
       if (res_valid !== 1'b1) fail($sformatf("res_valid fell without a handshake, CU %0d result 0x%016h withdrawn", res_count, res_stalled_data));
       if (res_data !== res_stalled_data) begin
         fail($sformatf("res_data changed without a handshake for CU %0d: 0x%016h became 0x%016h", res_count, res_stalled_data, res_data));
@@ -479,9 +483,9 @@ module mmvd_tb;
 
       // Handshakes at the coming rising edge
       for (int s = 0; s < 3; s++) armed[s] = valid_q[s] && (ready_of(s) === 1'b1);
-      res_armed = running && (res_valid === 1'b1) && res_ready;
+      res_armed = running && !scan_quiet && (res_valid === 1'b1) && res_ready;
       res_armed_data = res_data;
-      res_stalled = running && (res_valid === 1'b1) && !res_ready;
+      res_stalled = running && !scan_quiet && (res_valid === 1'b1) && !res_ready;
       res_stalled_data = res_data;
     end
   end
@@ -884,6 +888,26 @@ module mmvd_tb;
     end
   endtask
 
+  // Scan mode for a few clk cycles between two ring_clk edges, with the sink not ready. A scan shift
+  // replaces the state of every flip-flop on its clock, so the caller must reset the core next; the
+  // ring domain sees no edge and keeps its chain and holding register.
+  task automatic scan_stretch(input int cycles);
+    res_force = 1'b1;
+    res_force_value = 1'b0;
+    scan_quiet = 1'b1;
+    @(posedge ring_clk);
+    @(negedge clk);
+    scan_en = 1'b1;
+    repeat (cycles) begin
+      scan_in = 16'($urandom);
+      @(negedge clk);
+    end
+    scan_en = 1'b0;
+    scan_in = '0;
+    scan_stretches = scan_stretches + 1;
+    if (!quiet) $display("[%0t] scan_en high for %0d clk cycles", $realtime, cycles);
+  endtask
+
   task automatic wait_landed();
     realtime t;
     t = $realtime + 40.0 * ring_period;
@@ -1170,7 +1194,12 @@ module mmvd_tb;
         ring_load_config(a);
         ring_update_now();
         wait_landed();
+
+        // Scan mode while the core is idle, then the core reset that it needs
+        scan_stretch(6);
         core_reset(4);
+        scan_quiet = 1'b0;
+        res_force = 1'b0;
         wait_ready_back();
       end
       ring_load_config(((d / sweep_step) % 2) ? a : b);
@@ -1185,6 +1214,8 @@ module mmvd_tb;
       if (!quiet) $display("ring reset %0d clk cycles after the update: done", d);
     end
     finish_case();
+    if (sweep_first == 0 && sweep_last < 0 && scan_stretches == 0) fail("the full sweep never started the case again, so scan mode was never entered");
+    $display("%0d scan stretches, each followed by a core reset", scan_stretches);
   endtask
 
   // Four-state reset check: no control output is unknown once a reset has acted
