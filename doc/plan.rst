@@ -330,7 +330,9 @@ Each cycle a lane presents at most one read request (bank 0 to 17 and address) a
 bank and address, with data) from registers. The grant logic checks every bank's requesters, applies the fixed
 order (fill, then lanes' writes in lane order, then lanes' reads in lane order), loads each bank's address, enable
 and write-data registers, and returns the grants, all in one cycle. A refused request stays in its register and is
-presented again. This loop (request register, conflict check, priority, bank address register and the lane's
+presented again. The fill writer's request is registered on its way into the arbiter, with one load enable a
+reference bank, because the writer sits on the west edge and set 1 south of the notch; ``set_full`` rises one cycle
+later to match, so a read granted in the cycle after it still follows the last write. This loop (request register, conflict check, priority, bank address register and the lane's
 choice of its next request) is the block's timing-critical path and must keep 150 ps of setup slack.
 
 Read data reaches the lane five cycles after the grant: the SRAM reads in the next cycle, its output is registered

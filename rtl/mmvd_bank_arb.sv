@@ -1,7 +1,9 @@
 // Bank arbiter. Each cycle it takes the fill word and every lane's read and write request, picks one
 // access a bank through mmvd_grant, and loads the banks' enable, address and write-data registers,
 // which reach the macros in the next cycle. The lanes see their grants in the request cycle, and the
-// read grants move on to the read crossbar one cycle later.
+// read grants move on to the read crossbar one cycle later. The fill word is registered once more on
+// its way in, with its bank decoded, so that each reference bank's data register loads straight from a
+// register; the fill writer raises set_full one cycle later to match.
 module mmvd_bank_arb
   import mmvd_pkg::*;
 (
@@ -42,6 +44,11 @@ module mmvd_bank_arb
   logic [BANKS-1:0][REQUESTS-1:0]  bank_request;
   logic [REQUESTS-1:0][63:0]       requester_address;
   logic [REQUESTS-1:0][63:0]       requester_data;
+  logic                            fill_valid;
+  logic [3:0]                      fill_bank;
+  logic [7:0]                      fill_addr;
+  logic [63:0]                     fill_data;
+  logic [FILT_BANK-1:0]            fill_load;
 
   // Value of the first requester of a vector, as a balanced tree of 2:1 selects. The late requests
   // then pass about LEVELS selects, where a one-hot winner would add a prefix OR and a wide AND-OR.
@@ -61,13 +68,35 @@ module mmvd_bank_arb
     return pick[0];
   endfunction
 
+  // Fill request stage. fill_load[b] equals the fill's request to bank b in the next cycle, which the
+  // fill always wins.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      fill_valid <= 1'b0;
+      fill_load <= '0;
+    end else begin
+      fill_valid <= fw_valid;
+      for (int b = 0; b < FILT_BANK; b++) begin
+        fill_load[b] <= fw_valid && (fw_bank == 4'(b));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fw_valid) begin
+      fill_bank <= fw_bank;
+      fill_addr <= fw_addr;
+      fill_data <= fw_data;
+    end
+  end
+
   mmvd_grant u_grant (
     .rd_valid(rd_valid),
     .rd_bank(rd_bank),
     .wr_valid(wr_valid),
     .wr_bank(wr_bank),
-    .fw_valid(fw_valid),
-    .fw_bank(fw_bank),
+    .fw_valid(fill_valid),
+    .fw_bank(fill_bank),
     .rd_grant(rd_grant),
     .wr_grant(wr_grant),
     .bank_access(bank_access),
@@ -76,7 +105,7 @@ module mmvd_bank_arb
   );
 
   // Requesters' addresses and write data, in the order of the request vectors
-  assign requester_address[0] = 64'(fw_addr);
+  assign requester_address[0] = 64'(fill_addr);
   assign requester_data[0] = '0;
   for (genvar l = 0; l < LANES; l++) begin : g_requester
     assign requester_address[1 + l] = 64'(wr_addr[l]);
@@ -113,8 +142,8 @@ module mmvd_bank_arb
   // 140 um or more of wire to their pins, so each bank gets its own, placed beside it.
   for (genvar b = 0; b < FILT_BANK; b++) begin : g_reference_data
     always_ff @(posedge clk) begin
-      if (bank_request[b][0]) begin
-        bank_wdata[b] <= fw_data;
+      if (fill_load[b]) begin
+        bank_wdata[b] <= fill_data;
       end
     end
   end
@@ -147,10 +176,15 @@ module mmvd_bank_arb
     logic same_set;
 
     assign read_reference = rd_valid[l] && (rd_bank[l] < 5'(FILT_BANK));
-    assign same_set = (rd_bank[l] >= 5'(SET1_BANK)) == (fw_bank >= 4'(SET1_BANK));
+    assign same_set = (rd_bank[l] >= 5'(SET1_BANK)) == (fill_bank >= 4'(SET1_BANK));
 
     fill_against_read: assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
-      !(fw_valid && read_reference && same_set));
+      !(fill_valid && read_reference && same_set));
+  end
+
+  for (genvar b = 0; b < FILT_BANK; b++) begin : g_fill_check
+    fill_load_is_request: assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
+      fill_load[b] == bank_request[b][0]);
   end
 
 endmodule

@@ -44,6 +44,8 @@ module mmvd_fill_wr (
   logic [3:0] list_bank;
   logic       filled;
   logic       filled_set;
+  logic       written;
+  logic       written_set;
 
   assign emit = beat_valid && !set_full[set];
   assign row_end = word == (cross_row ? CROSS_LAST_WORD : ARM_LAST_WORD);
@@ -141,14 +143,19 @@ module mmvd_fill_wr (
     end
   end
 
-  // Set state, full from the cycle after its last write request
+  // Set state. The arbiter registers the write request once more before it loads the bank, so a set is
+  // full from the second cycle after its last write request; a read granted then comes after the write.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       filled <= 1'b0;
       filled_set <= 1'b0;
+      written <= 1'b0;
+      written_set <= 1'b0;
     end else begin
       filled <= emit && candidate_end;
       filled_set <= set;
+      written <= filled;
+      written_set <= filled_set;
     end
   end
 
@@ -156,7 +163,7 @@ module mmvd_fill_wr (
     always_ff @(posedge clk) begin
       if (core_rst) begin
         set_full[s] <= 1'b0;
-      end else if (filled && (filled_set == 1'(s))) begin
+      end else if (written && (written_set == 1'(s))) begin
         set_full[s] <= 1'b1;
       end else if (set_release[s]) begin
         set_full[s] <= 1'b0;
@@ -164,7 +171,7 @@ module mmvd_fill_wr (
     end
 
     release_when_full: assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
-      set_release[s] |-> set_full[s] && !(filled && (filled_set == 1'(s))));
+      set_release[s] |-> set_full[s] && !(written && (written_set == 1'(s))));
   end
 
 endmodule
