@@ -16,3 +16,6 @@ TOOL_VERSIONS = $(shell $(SYNTHESIS_TOOL) --version 2>/dev/null | head -1; $(LAY
 
 # Every command above, and the simulator of the four-state reset check, must be on the PATH
 TOOL_COMMANDS := $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) eqcheck poppy
+
+# Clock tree limits of the layout tool: skew bound and clock slew aim at the slow corner, in ps
+LAYOUT_CTS_ARGS := -max_skew 30 -max_slew 60 -max_sink_slew 60
