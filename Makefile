@@ -22,7 +22,7 @@ SYNTH_DIR := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
 
-.PHONY: all synth counts floorplan place picture check check-selftest equiv equiv-selftest early ci ci-function ci-flow tools-present clean FORCE
+.PHONY: all synth counts floorplan place cts global-route route picture check check-selftest equiv equiv-selftest early ci ci-function ci-flow tools-present clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture check
@@ -84,6 +84,50 @@ $(PLACE_DIR)/placed.def $(PLACE_DIR)/placed.v $(PLACE_DIR)/placed_functional.v: 
 
 place: $(PLACE_DIR)/placed.odb
 
+# Clock trees, then repair at the slow and fast corners
+CTS_DIR := $(BUILD)/cts
+CTS_SCRIPTS := $(addprefix $(FLOW_DIR)/,corners.tcl checks.tcl constraints.tcl cts.tcl stage_reports.tcl)
+$(CTS_DIR)/inputs.key: $(PLACE_DIR)/placed.odb FORCE
+	$(call content_key,$(PLACE_DIR)/placed.odb $(CTS_SCRIPTS) $(FUNC_SDC),$(LAYOUT_CTS_ARGS) $(TOOL_VERSIONS))
+
+$(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.key
+	cd $(CTS_DIR) && PLACED_DB=$(abspath $(PLACE_DIR))/placed.odb SDC_FILE=$(CURDIR)/$(FUNC_SDC) STAGE_DIR=. CTS_ARGS="$(LAYOUT_CTS_ARGS)" \
+	  /usr/bin/time -f 'cts: %e s wall, %M kB' $(LAYOUT) $(FLOW_DIR)/cts.tcl > cts.log 2>&1 || { tail -20 cts.log; exit 1; }
+	@grep -h '^cts' $(CTS_DIR)/cts.log
+
+$(CTS_DIR)/cts.def: $(CTS_DIR)/cts.odb
+
+cts: $(CTS_DIR)/cts.odb
+
+# Global route of the signals on M2 to M7, with timing on its parasitics
+ROUTE_DIR := $(BUILD)/route
+ROUTE_SCRIPTS := $(addprefix $(FLOW_DIR)/,corners.tcl checks.tcl constraints.tcl route.tcl stage_reports.tcl)
+$(ROUTE_DIR)/inputs.key: $(CTS_DIR)/cts.odb FORCE
+	$(call content_key,$(CTS_DIR)/cts.odb $(ROUTE_SCRIPTS) $(FUNC_SDC),$(TOOL_VERSIONS))
+
+$(ROUTE_DIR)/global_route.odb: $(ROUTE_DIR)/inputs.key
+	cd $(ROUTE_DIR) && CTS_DB=$(abspath $(CTS_DIR))/cts.odb SDC_FILE=$(CURDIR)/$(FUNC_SDC) STAGE_DIR=. \
+	  /usr/bin/time -f 'global route: %e s wall, %M kB' $(LAYOUT) $(FLOW_DIR)/route.tcl > route.log 2>&1 || { tail -20 route.log; exit 1; }
+	@grep -h '^global route' $(ROUTE_DIR)/route.log
+
+$(ROUTE_DIR)/global_route.def: $(ROUTE_DIR)/global_route.odb
+
+global-route: $(ROUTE_DIR)/global_route.odb
+
+# Detailed route
+DETAIL_ROUTE_SCRIPTS := $(addprefix $(FLOW_DIR)/,corners.tcl checks.tcl detail_route.tcl)
+$(ROUTE_DIR)/detail.key: $(ROUTE_DIR)/global_route.odb FORCE
+	$(call content_key,$(ROUTE_DIR)/global_route.odb $(DETAIL_ROUTE_SCRIPTS),$(TOOL_VERSIONS))
+
+$(ROUTE_DIR)/routed.odb: $(ROUTE_DIR)/detail.key
+	cd $(ROUTE_DIR) && GLOBAL_ROUTE_DB=$(abspath $(ROUTE_DIR))/global_route.odb STAGE_DIR=. \
+	  /usr/bin/time -f 'detailed route: %e s wall, %M kB' $(LAYOUT) $(FLOW_DIR)/detail_route.tcl > detail_route.log 2>&1 || { tail -20 detail_route.log; exit 1; }
+	@grep -h '^detailed route' $(ROUTE_DIR)/detail_route.log
+
+$(ROUTE_DIR)/routed.def: $(ROUTE_DIR)/routed.odb
+
+route: $(ROUTE_DIR)/routed.odb
+
 # Picture of the placed layout
 $(PLACE_DIR)/placed.png: $(PLACE_DIR)/placed.def $(FLOW_DIR)/picture.tcl
 	cd $(PLACE_DIR) && QT_QPA_PLATFORM=offscreen DEF=placed.def PICTURE=placed.png PICTURE_RESOLUTION=0.25 \
@@ -139,7 +183,7 @@ tools-present:
 ci: ci-function ci-flow
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQUIV_DIR) $(BUILD)/early
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(EQUIV_DIR) $(BUILD)/early
 
 # The check must fail on a layout with one SRAM turned on its side
 check-selftest: $(PLACE_DIR)/placed.def

@@ -75,7 +75,9 @@ if {[dict size $banks] != 18 || [dict size $originals] != 2} {
 proc place_bank {inst x y orient} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set x [expr {round([snap $x 0.054] * $dbu)}]
-  set y [expr {round([snap $y 0.270] * $dbu)}]
+  # The SRAMs' M4 pins lie on the M4 tracks (0.048 um apart) only with the origin on that grid;
+  # on the row grid alone the router finds no access to them.
+  set y [expr {round([snap $y 0.048] * $dbu)}]
   $inst setOrient $orient
   $inst setLocation $x $y
   set box [$inst getBBox]
@@ -114,7 +116,8 @@ set row_y [expr {$half_height - $margin - 2.0 - $bank_height}]
 foreach pair {0 1 2} {
   set x [expr {$row_west + $pair * (2 * $macro_width + $pair_gap)}]
   place_bank [dict get $banks [expr {6 + 2 * $pair}]] $x $row_y R0
-  place_bank [dict get $banks [expr {7 + 2 * $pair}]] [expr {$x + $macro_width + $site_width}] $row_y MY
+  # Two sites between the backs, because the banks' M4 obstructions one site apart break the M4 spacing rule.
+  place_bank [dict get $banks [expr {7 + 2 * $pair}]] [expr {$x + $macro_width + 2 * $site_width}] $row_y MY
 }
 
 # Original banks in the south band east of the elbow, beside the original-row pins

@@ -1,0 +1,164 @@
+# Clock trees: the register tree on clk, the ring tree, the SRAMs' gates hung on the register tree,
+# then constraints against the built tree, repair at both corners and legalization
+
+source $::env(FLOW_DIR)/corners.tcl
+read_db $::env(PLACED_DB)
+source $::env(FLOW_DIR)/constraints.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set block [ord::get_db_block]
+set reports $::env(STAGE_DIR)/reports
+file mkdir $reports
+
+# SRAM clock gates off the tree
+# The tree builder puts the SRAMs on a macro tree of their own, clocked well apart from the
+# registers, so their gates wait off the clock until the register tree stands.
+set sram_gates {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+    set gate [$iterm getInst]
+    if {![$iterm isOutputSignal] || ![string match ICG* [[$gate getMaster] getName]]} continue
+    [$gate findITerm CLK] disconnect
+    lappend sram_gates $gate
+  }
+}
+if {[llength $sram_gates] != 20} { error "cts: found [llength $sram_gates] SRAM clock gates, expected 20" }
+
+# Register and ring trees
+# Clock wires are estimated on M5, which the router gives them, and not at the kit's average.
+set_wire_rc -clock -layer M5
+set clock_buffer BUFx12f_ASAP7_75t_SL
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_buffer $clock_buffer \
+  -apply_ndr none {*}$::env(CTS_ARGS)
+
+# Leaf nets of the register tree, by the place of their driver
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set leaves {}
+set trunk {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} { incr registers }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  if {$registers} {
+    lappend leaves [list $net {*}[center $driver]]
+  } else {
+    lappend trunk $net
+  }
+}
+
+# SRAM clock gates onto the nearest leaf of the tree on clk
+proc clock_root {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }]
+    if {[llength $driver] != 1} { return "" }
+    set net [[lindex $driver 0] findITerm A]
+    if {$net eq "NULL"} { return "" }
+    set net [$net getNet]
+  }
+  [lindex [$net getBTerms] 0] getName
+}
+set core_leaves [lmap leaf $leaves { expr {[clock_root [lindex $leaf 0]] eq "clk" ? $leaf : [continue]} }]
+# Each gate joins two levels above its nearest leaf, which makes up for part of the delay of the gate
+# and its buffer, so that less of the SRAMs' 50 ps of hold is met by buffers.
+proc parent_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [[[$iterm getInst] findITerm A] getNet] }
+  }
+  return $net
+}
+set sram_levels 2
+foreach gate $sram_gates {
+  lassign [center $gate] x y
+  set best ""
+  foreach leaf $core_leaves {
+    lassign $leaf net lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$best eq "" || $distance < $best_distance} { set best $net; set best_distance $distance }
+  }
+  for {set level 0} {$level < $sram_levels && [llength [$best getBTerms]] == 0} {incr level} { set best [parent_net $best] }
+  [$gate findITerm CLK] connect $best
+}
+
+# A clock buffer between each gate and its SRAM, because the SRAM's clock pin takes 25 fF: an ICGx1 gave
+# it 170 ps of slew at the slow corner, and an ICGx4 still 86 ps.
+set sram_buffer [[ord::get_db] findMaster $clock_buffer]
+foreach gate $sram_gates {
+  set output [$gate findITerm GCLK]
+  set gated [$output getNet]
+  set sram_pin ""
+  foreach iterm [$gated getITerms] { if {[[[$iterm getInst] getMaster] isBlock]} { set sram_pin $iterm } }
+  set name [$gate getName]_sram_buffer
+  set buffer [odb::dbInst_create $block $sram_buffer $name]
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  $sram_pin disconnect
+  $sram_pin connect $net
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[center $gate]
+  $buffer setPlacementStatus PLACED
+}
+# Every input that meets logic or a register directly gets a port buffer.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] eq "CLOCK" || [$bterm getName] in {clk ring_clk}} continue
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] == 0} continue
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$bterm getNet] getName] -buffer_name port_buffer
+  incr port_buffers
+}
+# Setup repair takes out buffers that it finds of no use, and these must stay.
+if {$port_buffers} { set_dont_touch [get_cells port_buffer*] }
+puts "cts: $port_buffers input ports buffered"
+
+global_connect
+detailed_placement
+puts "cts: [llength $sram_gates] SRAM clock gates on the register tree, [llength $leaves] leaf and [llength $trunk] trunk nets"
+
+# Trunk at double width and spacing
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $trunk { assign_ndr -ndr clock_trunk -net [$net getName] }
+
+# Port budgets against the built tree
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+# scan_en is left free, so that the shift paths and the scan inputs get hold repair as well.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $reports/skew_tree.txt
+report_worst_slack -max -digits 1 > $reports/slack_tree.txt
+report_worst_slack -min -digits 1 >> $reports/slack_tree.txt
+report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 -digits 1 > $reports/hold_tree_fast.txt
+report_checks -path_delay min -corner fast -to [get_cells -filter "ref_name =~ fakeram*"] -group_path_count 3 -format full_clock_expanded -fields {capacitance slew fanout} -digits 1 > $reports/hold_tree_sram.txt
+
+# Repair at both corners
+set setup_margin 10
+set hold_margin 5
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+check_macros
+check_supplies cts
+
+write_db $::env(STAGE_DIR)/cts.odb
+write_def $::env(STAGE_DIR)/cts.def
+
+# Timing, skew, latency and clock slew with scan_en held low again
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+check_endpoints
+source $::env(FLOW_DIR)/stage_reports.tcl
+stage_reports cts $reports
