@@ -2,9 +2,8 @@ Runs
 ====
 
 One row for each run that decided something, newest last. Slack figures are at SS with ideal clocks (no tree
-yet), timed by the layout tool's own timer on the placed netlist with estimated parasitics; the sign-off command
-has not timed a layout yet. Overflow is that of the global-route estimate at placement. No run has reached
-detailed routing, so there is no DRC count.
+yet), timed by the layout tool's own timer on the placed netlist with estimated parasitics, except where a row
+says sign-off. Overflow is that of the global route.
 
 .. list-table::
    :header-rows: 1
@@ -86,3 +85,14 @@ detailed routing, so there is no DRC count.
      - not routed
      - 16,546 placed standard cells, 46.0% of the L
      - placement.rst
+   * - clock trees and routing
+     - f412662
+     - 3
+     - detailed route
+     - +46.1 at sign-off (SS)
+     - 0
+     - +1.3 at sign-off (FF)
+     - 0
+     - 0 router violations
+     - 31,377 design area
+     - route.rst
