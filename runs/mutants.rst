@@ -66,3 +66,11 @@ of 30 again with the control bar met, and left the same seven survivors. The ben
 38.6 s of RTL simulation (rtl_simulation_s, against 39.3 s before the change in the same clone). Mutants 4, 95 and
 104, each run alone in xfer_ring, passed through all three scan stretches. The stretch was not run on a netlist,
 since no final netlist with scan chains exists yet.
+
+After the fill request was registered at the arbiter (commit 9b847d8) the draw changed, and CI's run on commit
+a3bf7f0 caught 25 of 30. The new survivor, 18, holds bit 3 of the fill's bank number at 1 in the compare that
+makes bank 8's load enable, so bank 8's fill data register also loads while bank 0 is filled. That register is
+read only in a cycle that writes bank 8, when it loads the right word as well, so no input reaches the change.
+With 5 and 22 it is one of three survivors that change nothing at the ports but that the command cannot set aside,
+because its proofs stop at the RTL's inferred memories. The miss of one mutant stands in signoff/pending as a
+fault of the command, with these readings in its place.
