@@ -41,6 +41,10 @@ for group in AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_2
   done
 done
 echo "$models/empty.v" >> "$out/files.f"
+for flavour in L SL; do
+  sed "s/_ASAP7_75t_R\\b/_ASAP7_75t_$flavour/g" "$models/empty.v" > "$out/empty_$flavour.v" || exit 2
+  echo "$out/empty_$flavour.v" >> "$out/files.f"
+done
 ls rtl/macros/*.v >> "$out/files.f"
 echo "$netlist" >> "$out/files.f"
 echo tb/scan_shift_tb.sv >> "$out/files.f"
