@@ -15,6 +15,8 @@ RTL_FILES ?= $(shell sed -e 's/\#.*//' rtl/files.f 2>/dev/null || \
                      python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 # The standard cell area that sizes the outline; empty takes the netlist's
 CELL_AREA ?=
+# Python with the klayout module, for the GDS merge
+PYTHON_EXE ?= python3
 
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
@@ -22,7 +24,7 @@ SYNTH_DIR := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
 
-.PHONY: all synth counts floorplan place cts global-route route picture check check-selftest equiv equiv-selftest early ci ci-function ci-flow tools-present clean FORCE
+.PHONY: all synth counts floorplan place cts global-route route eco final views scan-shift scan-shift-selftest check-final check-bumps signoff reset-x picture check check-selftest equiv equiv-selftest early ci ci-function ci-flow tools-present clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture check
@@ -128,6 +130,105 @@ $(ROUTE_DIR)/routed.def: $(ROUTE_DIR)/routed.odb
 
 route: $(ROUTE_DIR)/routed.odb
 
+# ECO on the routed database, on extracted parasitics
+ECO_DIR := $(BUILD)/eco
+ECO_SCRIPTS := $(addprefix $(FLOW_DIR)/,corners.tcl checks.tcl constraints.tcl eco.tcl stage_reports.tcl)
+$(ECO_DIR)/inputs.key: $(ROUTE_DIR)/routed.odb FORCE
+	$(call content_key,$(ROUTE_DIR)/routed.odb $(ECO_SCRIPTS) $(FUNC_SDC),$(TOOL_VERSIONS))
+
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.key
+	cd $(ECO_DIR) && ROUTED_DB=$(abspath $(ROUTE_DIR))/routed.odb SDC_FILE=$(CURDIR)/$(FUNC_SDC) STAGE_DIR=. \
+	  /usr/bin/time -f 'eco: %e s wall, %M kB' $(LAYOUT) $(FLOW_DIR)/eco.tcl > eco.log 2>&1 || { tail -20 eco.log; exit 1; }
+	@grep -h '^routed:\|^repair:\|^eco' $(ECO_DIR)/eco.log
+
+eco: $(ECO_DIR)/eco.odb
+
+# Final database with filler, its netlists and GDS
+FINAL_DIR := $(BUILD)/final
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+FINAL_SCRIPTS := $(addprefix $(FLOW_DIR)/,corners.tcl checks.tcl final.tcl gds_merge.py)
+$(FINAL_DIR)/inputs.key: $(ECO_DIR)/eco.odb FORCE
+	$(call content_key,$(ECO_DIR)/eco.odb $(FINAL_SCRIPTS),$(TOOL_VERSIONS))
+
+$(FINAL_DIR)/final.odb: $(FINAL_DIR)/inputs.key
+	cd $(FINAL_DIR) && ECO_DB=$(abspath $(ECO_DIR))/eco.odb STAGE_DIR=. \
+	  /usr/bin/time -f 'final: %e s wall, %M kB' $(LAYOUT) $(FLOW_DIR)/final.tcl > final.log 2>&1 || { tail -20 final.log; exit 1; }
+	@grep -h '^final' $(FINAL_DIR)/final.log
+
+$(FINAL_DIR)/final.def $(FINAL_DIR)/final.v: $(FINAL_DIR)/final.odb
+
+$(FINAL_DIR)/final.gds: $(FINAL_DIR)/final.def $(FLOW_DIR)/gds_merge.py
+	$(PYTHON_EXE) $(FLOW_DIR)/gds_merge.py --def $(FINAL_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	    $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+	  --gds $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
+	  --empty fakeram --out $@ > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+	@cat $(FINAL_DIR)/gds.log
+
+final: $(FINAL_DIR)/final.gds
+
+# Hand-off views: abstract, netlist and parasitics, a timing model a corner and the constraints of each mode
+VIEWS_DIR := $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+$(VIEWS_DIR)/$(TOP).lef: $(FINAL_DIR)/final.odb $(FLOW_DIR)/views.tcl
+	mkdir -p $(VIEWS_DIR)/work
+	cd $(VIEWS_DIR)/work && VIEW=abstract VIEWS_DIR=.. FINAL_DB=$(abspath $(FINAL_DIR))/final.odb STAGE_DIR=. \
+	  $(LAYOUT) $(FLOW_DIR)/views.tcl > abstract.log 2>&1 || { tail -20 abstract.log; exit 1; }
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP).lef $(FUNC_SDC)
+	cd $(VIEWS_DIR)/work && VIEW=liberty CORNERS=$* VIEWS_DIR=.. FINAL_DB=$(abspath $(FINAL_DIR))/final.odb STAGE_DIR=. \
+	  SDC_FILE=$(CURDIR)/$(FUNC_SDC) $(LAYOUT) $(FLOW_DIR)/views.tcl > liberty_$*.log 2>&1 || { tail -20 liberty_$*.log; exit 1; }
+
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/$(TOP).lef constraints/%.sdc
+	cd $(VIEWS_DIR)/work && VIEW=sdc MODE=$* VIEWS_DIR=.. FINAL_DB=$(abspath $(FINAL_DIR))/final.odb STAGE_DIR=. \
+	  SDC_FILE=$(CURDIR)/constraints/$*.sdc $(LAYOUT) $(FLOW_DIR)/views.tcl > sdc_$*.log 2>&1 || { tail -20 sdc_$*.log; exit 1; }
+
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL_DIR)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%.spef) $(VIEW_MODES:%=_%.sdc))
+views: $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef $(VIEW_CORNERS:%=_%.lib) $(VIEW_MODES:%=_%.sdc))
+	@for file in $(VIEW_FILES); do test -s $$file || { echo "views: $$file missing or empty"; exit 1; }; done
+	@ls -l $(VIEW_FILES)
+
+# Scan shift through every chain of the final netlist, with the chain lengths the stitching recorded
+SCAN_CHAINS := $(PLACE_DIR)/scan_chains.txt
+scan-shift: $(FINAL_DIR)/final.v $(SCAN_CHAINS)
+	sh tools/scan_shift.sh $(FINAL_DIR)/final.v $(SCAN_CHAINS)
+
+# The scan shift must fail on a netlist with one scan input tied to scan_en
+scan-shift-selftest: $(FINAL_DIR)/final.v $(SCAN_CHAINS)
+	mkdir -p $(BUILD)/scan_shift_selftest
+	awk '/^ SDFH/ { count++ } count == 1000 && !done && sub(/\.SI\([^)]*\)/, ".SI(scan_en)") { done = 1 } { print } END { exit !done }' \
+	  $< > $(BUILD)/scan_shift_selftest/broken.v
+	if sh tools/scan_shift.sh $(BUILD)/scan_shift_selftest/broken.v $(SCAN_CHAINS); then \
+	  echo "scan shift passed a broken chain"; exit 1; fi
+	grep -x 'SCAN SHIFT FAIL' $(BUILD)/scan_shift_selftest/scan_shift_broken/scan_shift.log
+
+# Floorplan, utilization, SLVT share, pin sides, macro orientation and chains of the final layout
+check-final: $(FINAL_DIR)/final.def
+	python3 scripts/check_floorplan.py --def $< --flow $(FLOW_DIR) --report $(FINAL_DIR)/check_floorplan.txt
+
+# The power sources of the sign-off configuration must be the bumps that land on the final grid
+check-bumps: $(FINAL_DIR)/final.def
+	python3 scripts/bump_sources.py --def $< --out $(FINAL_DIR)/bumps.toml
+	cmp signoff/mmvd.bumps.toml $(FINAL_DIR)/bumps.toml || { echo "signoff/mmvd.bumps.toml differs from the final grid's bumps"; exit 1; }
+
+# Sign-off: every result rebuilt to GDS, the project's own checks and the sign-off command's whole run.
+# Each check runs even where an earlier one failed; the target fails if any did.
+OWN_CHECKS := check-final check-bumps scan-shift scan-shift-selftest reset-x
+SIGNOFF_WHOLE_JOBS ?= 4
+signoff: views
+	@failed=""; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	signoff run signoff/mmvd.toml -j $(SIGNOFF_WHOLE_JOBS) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
+
+reset-x:
+	sh tools/reset_x_check.sh
+
 # Picture of the placed layout
 $(PLACE_DIR)/placed.png: $(PLACE_DIR)/placed.def $(FLOW_DIR)/picture.tcl
 	cd $(PLACE_DIR) && QT_QPA_PLATFORM=offscreen DEF=placed.def PICTURE=placed.png PICTURE_RESOLUTION=0.25 \
@@ -167,13 +268,13 @@ ci-flow:
 	$(MAKE) place
 	$(MAKE) -j 3 check equiv early EARLY_DIR=build/so_early THREADS=$$(( $(THREADS) / 2 )) SIGNOFF_JOBS=$$(( $(THREADS) / 2 ))
 
-# Function at sign-off: lock, design.json, every bench run and the mutants; the model's self-test and
+# Function at sign-off: lock, design.json, every bench run, coverage and the mutants; the model's self-test and
 # the four-state reset check
 FUNCTION_DIR ?= build/so_function
 ci-function:
 	python3 model/test_model.py
-	signoff run signoff/mmvd.toml -j $(THREADS) --only lock,design,bench,mutants --out $(FUNCTION_DIR)
-	sh tools/reset_x_check.sh
+	signoff run signoff/mmvd.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(FUNCTION_DIR)
+	$(MAKE) reset-x
 
 # Every tool of the flow is installed
 tools-present:

@@ -30,6 +30,13 @@ foreach blockage [$block getBlockages] {
 }
 detailed_placement
 improve_placement
+
+# Legalization can move a repair buffer far from its loads (an INVx1 was left driving 27 fF at 450 ps of
+# slew), so slew, capacitance and setup are mended once more on the legal placement.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
 check_placement -verbose
 
 check_macros

@@ -144,6 +144,7 @@ lassign [lindex $ends $core_chains] head tail
 lappend chains [concat [list $head] [serpentine $ring_middle] [list $tail]]
 
 set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set chain_report [open $::env(STAGE_DIR)/scan_chains.txt w]
 set chain 0
 foreach cells $chains {
   if {[llength $cells] == 0} { error "scan: chain $chain is empty" }
@@ -179,8 +180,11 @@ foreach cells $chains {
     $port_buffer setPlacementStatus PLACED
   }
   puts "scan: chain $chain holds [llength $cells] cells"
+  set clock [expr {$chain < $core_chains ? "clk" : "ring_clk"}]
+  puts $chain_report "chain $chain clock $clock cells [llength $cells] first [[lindex $cells 0] getName] last [[lindex $cells end] getName]"
   incr chain
 }
+close $chain_report
 
 # Tie cells left without loads go
 foreach inst [$block getInsts] {

@@ -181,12 +181,13 @@ def check(design, macros, flow_dir, report):
     # Utilization over the L
     macro_names = [name for name, c in cells.items() if c["master"] in MACROS]
     macro_area = sum(macros[cells[n]["master"]]["size"][0] * macros[cells[n]["master"]]["size"][1] for n in macro_names)
-    standard = [c for c in cells.values() if macros[c["master"]]["class"] == "CORE"]
+    standard = [c for c in cells.values()
+                if macros[c["master"]]["class"] == "CORE" and not c["master"].startswith("FILLER")]
     cell_area = sum(macros[c["master"]]["size"][0] * macros[c["master"]]["size"][1] for c in standard)
     utilization = (cell_area + macro_area) / l_area
     report.item(UTILIZATION_BAND[0] <= utilization <= UTILIZATION_BAND[1], "utilization",
                 f"{100 * utilization:.1f}% of the L (target {100 * UTILIZATION_TARGET:.0f}%, band "
-                f"{100 * UTILIZATION_BAND[0]:.0f} to {100 * UTILIZATION_BAND[1]:.0f}% before the tree), "
+                f"{100 * UTILIZATION_BAND[0]:.0f} to {100 * UTILIZATION_BAND[1]:.0f}%), "
                 f"cells {cell_area:.0f} um2, macros {macro_area:.0f} um2")
 
     # Notch

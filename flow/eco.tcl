@@ -1,0 +1,89 @@
+# ECO on the routed database: timing on extracted parasitics at both corners, and repair of what misses
+
+source $::env(FLOW_DIR)/corners.tcl
+read_db $::env(ROUTED_DB)
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/constraints.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M4-M7
+set block [ord::get_db_block]
+set reports $::env(STAGE_DIR)/reports
+file mkdir $reports
+
+# Extraction with the kit's rules, one set for both corners
+proc extract {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} { read_spef -corner $corner $spef }
+}
+extract $::env(STAGE_DIR)/routed.spef
+
+# Aims of the round, in ps. Sign-off extracts again and reads a few ps apart, so hold keeps a margin.
+set setup_aim 0.0
+set hold_aim 3.0
+set setup_before [worst_slack -max -corner slow]
+set hold_before [worst_slack -min -corner fast]
+set handle [open $reports/eco.txt w]
+puts $handle [format "routed: setup WNS %.1f ps (slow), hold WNS %.1f ps (fast), %.1f ps (slow)" \
+  $setup_before $hold_before [worst_slack -min -corner slow]]
+
+if {$setup_before < $setup_aim || $hold_before < $hold_aim || [worst_slack -min -corner slow] < $hold_aim} {
+  # Repair, then the changed nets routed again from their guides
+  set nets_before [dict create]
+  foreach net [$block getNets] { dict set nets_before [$net getName] [llength [$net getITerms]] }
+  set places_before [dict create]
+  foreach inst [$block getInsts] { dict set places_before [$inst getName] [$inst getLocation] }
+  set cells_before [llength [$block getInsts]]
+
+  global_route -start_incremental
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -setup -setup_margin $setup_aim
+  repair_timing -hold -hold_margin [expr {$hold_aim + 2.0}]
+  set_case_analysis 0 [get_ports scan_en]
+  detailed_placement
+  check_placement -verbose
+
+  # Wires of every net whose pins changed or moved go, so that the router lays them again
+  set moved [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places_before $name] && [dict get $places_before $name] eq [$inst getLocation]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} { dict set moved [[$iterm getNet] getName] 1 }
+    }
+  }
+  set touched 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $nets_before $name] && [dict get $nets_before $name] == [llength [$net getITerms]] &&
+        ![dict exists $moved $name]} continue
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr touched
+  }
+  global_route -end_incremental -allow_congestion -verbose
+  detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  puts $handle [format "repair: %d cells added, %d nets routed again" \
+    [expr {[llength [$block getInsts]] - $cells_before}] $touched]
+  extract $::env(STAGE_DIR)/eco.spef
+} else {
+  puts $handle "repair: none needed"
+  file copy -force $::env(STAGE_DIR)/routed.spef $::env(STAGE_DIR)/eco.spef
+}
+
+puts $handle [format "eco: setup WNS %.1f ps (slow), hold WNS %.1f ps (fast), %.1f ps (slow)" \
+  [worst_slack -max -corner slow] [worst_slack -min -corner fast] [worst_slack -min -corner slow]]
+close $handle
+puts [string trim [read [open $reports/eco.txt]]]
+
+check_macros
+check_supplies eco
+
+write_db $::env(STAGE_DIR)/eco.odb
+write_def $::env(STAGE_DIR)/eco.def
+
+check_endpoints
+source $::env(FLOW_DIR)/stage_reports.tcl
+stage_reports eco $reports
