@@ -4,6 +4,7 @@
 source $::env(FLOW_DIR)/corners.tcl
 read_db $::env(PLACED_DB)
 source $::env(FLOW_DIR)/constraints.tcl
+source $::env(FLOW_DIR)/grant_loop.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 set reports $::env(STAGE_DIR)/reports
@@ -145,7 +146,9 @@ report_checks -path_delay min -corner fast -to [get_cells -filter "ref_name =~ f
 set setup_margin 10
 set hold_margin 5
 repair_design
+grant_loop_tighten
 repair_timing -setup -setup_margin $setup_margin
+grant_loop_release
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/corners.tcl
 read_db $::env(ROUTED_DB)
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/constraints.tcl
+source $::env(FLOW_DIR)/grant_loop.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
@@ -23,12 +24,26 @@ extract $::env(STAGE_DIR)/routed.spef
 set setup_aim 0.0
 set hold_aim 3.0
 set setup_before [worst_slack -max -corner slow]
-set hold_before [worst_slack -min -corner fast]
+set loop_before [get_property [find_timing_paths -path_delay max -corner slow -from [grant_loop_requests]] slack]
 set handle [open $reports/eco.txt w]
-puts $handle [format "routed: setup WNS %.1f ps (slow), hold WNS %.1f ps (fast), %.1f ps (slow)" \
-  $setup_before $hold_before [worst_slack -min -corner slow]]
+puts $handle [format "routed: setup WNS %.1f ps (slow), hold WNS %.1f ps (fast), %.1f ps (slow), grant loop %.1f ps" \
+  $setup_before [worst_slack -min -corner fast] [worst_slack -min -corner slow] $loop_before]
 
-if {$setup_before < $setup_aim || $hold_before < $hold_aim || [worst_slack -min -corner slow] < $hold_aim} {
+# Input hold is judged 25 ps harder here than the constraints say. The inputs' delays count from the
+# register nearest the mean clock arrival, which sign-off picks with one corner loaded and this
+# session with two. At the fast corner sign-off's pick arrived about 20 ps before ours, and one input
+# missed hold by 0.5 ps there while this stage read +9.4 ps.
+set core_inputs [get_ports {desc_valid desc_data* fill_valid fill_data* org_valid org_data* res_ready}]
+for {set chain 0} {$chain < 15} {incr chain} { lappend core_inputs [get_ports "scan_in\[$chain\]"] }
+proc input_hold {offset} {
+  set_input_delay -min $offset {*}[at_mean_arrival clk] $::core_inputs
+}
+input_hold -25.0
+set hold_before [worst_slack -min -corner fast]
+puts $handle [format "routed, inputs 25 ps harder: hold WNS %.1f ps (fast)" $hold_before]
+
+if {$setup_before < $setup_aim || $hold_before < $hold_aim || [worst_slack -min -corner slow] < $hold_aim ||
+    $loop_before < $grant_loop_reserve} {
   # Repair, then the changed nets routed again from their guides
   set nets_before [dict create]
   foreach net [$block getNets] { dict set nets_before [$net getName] [llength [$net getITerms]] }
@@ -38,9 +53,12 @@ if {$setup_before < $setup_aim || $hold_before < $hold_aim || [worst_slack -min 
 
   global_route -start_incremental
   unset_case_analysis [get_ports scan_en]
+  grant_loop_tighten
   repair_timing -setup -setup_margin $setup_aim
+  grant_loop_release
   repair_timing -hold -hold_margin [expr {$hold_aim + 2.0}]
   set_case_analysis 0 [get_ports scan_en]
+  input_hold 0.0
   detailed_placement
   check_placement -verbose
 
@@ -69,12 +87,14 @@ if {$setup_before < $setup_aim || $hold_before < $hold_aim || [worst_slack -min 
     [expr {[llength [$block getInsts]] - $cells_before}] $touched]
   extract $::env(STAGE_DIR)/eco.spef
 } else {
+  input_hold 0.0
   puts $handle "repair: none needed"
   file copy -force $::env(STAGE_DIR)/routed.spef $::env(STAGE_DIR)/eco.spef
 }
 
-puts $handle [format "eco: setup WNS %.1f ps (slow), hold WNS %.1f ps (fast), %.1f ps (slow)" \
-  [worst_slack -max -corner slow] [worst_slack -min -corner fast] [worst_slack -min -corner slow]]
+puts $handle [format "eco: setup WNS %.1f ps (slow), hold WNS %.1f ps (fast), %.1f ps (slow), grant loop %.1f ps" \
+  [worst_slack -max -corner slow] [worst_slack -min -corner fast] [worst_slack -min -corner slow] \
+  [get_property [find_timing_paths -path_delay max -corner slow -from [grant_loop_requests]] slack]]
 close $handle
 puts [string trim [read [open $reports/eco.txt]]]
 

@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/setup.tcl
 read_db $::env(FLOORPLAN_DB)
 source $::env(FLOW_DIR)/constraints.tcl
+source $::env(FLOW_DIR)/grant_loop.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
@@ -21,6 +22,7 @@ repair_design -case_ports
 
 # Setup repair with ideal clocks keeps 20 ps in hand for the skew of the tree still to come.
 set setup_margin 20
+grant_loop_tighten
 repair_timing -setup -setup_margin $setup_margin
 
 # The density caps steer global placement only. The legalizer takes any blockage that is
@@ -36,6 +38,7 @@ improve_placement
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+grant_loop_release
 detailed_placement
 check_placement -verbose
 

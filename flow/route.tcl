@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/corners.tcl
 read_db $::env(CTS_DB)
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/constraints.tcl
+source $::env(FLOW_DIR)/grant_loop.tcl
 set_propagated_clock [all_clocks]
 # M1 is left to the cells' pins.
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -19,7 +20,9 @@ report_worst_slack -min -digits 1 >> $reports/slack_before_repair.txt
 # Repair on the routes' parasitics, scan_en free as after the tree, and the changed nets routed again
 unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
+grant_loop_tighten
 repair_timing -setup -setup_margin 5
+grant_loop_release
 # With a margin of 5 ps, sign-off's extraction left one scan input 0.7 ps short of hold at the fast corner.
 repair_timing -hold -hold_margin 10
 detailed_placement

@@ -1,5 +1,7 @@
 # Timing, clock and port-register figures of a stage, at each corner
 
+source $::env(FLOW_DIR)/grant_loop.tcl
+
 proc stage_reports {stage reports} {
   set handle [open $reports/summary.txt w]
   foreach corner {slow fast} {
@@ -52,22 +54,14 @@ proc stage_reports {stage reports} {
     }
     puts $handle [format "%s clock pin slew of %s at most %.1f ps (%s)" $stage $kind $worst $where]
   }
-  # Grant loop: from the lanes' registers through conflict check and priority to the arbiter's registers,
-  # and from these back to the lanes. The first half keeps 150 ps for the B0 priority change.
-  set lanes {}
-  set arbiter {}
-  foreach cell [all_registers -cells] {
-    set name [get_full_name $cell]
-    if {[string match ICG* [get_property $cell ref_name]]} continue
-    if {[regexp {^g_lane\[\d+\]\.u_lane\.} $name]} { lappend lanes $cell }
-    if {[regexp {^u_bank_arb\.} $name] && ![regexp {^u_bank_arb\.(bank_wdata|fill_data)} $name]} { lappend arbiter $cell }
-  }
-  foreach {half from to} [list "requests to arbiter" $lanes $arbiter "arbiter to lanes" $arbiter $lanes] {
-    set path [find_timing_paths -path_delay max -corner slow -from $from -to $to]
-    puts $handle [format "%s grant loop, %s: worst slack %.1f ps (%s to %s)" $stage $half [get_property $path slack] \
-      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-  }
-  report_checks -path_delay max -corner slow -from $lanes -to $arbiter -digits 1 > $reports/grant_loop.txt
+  # Grant loop, which keeps 150 ps for the B0 priority change
+  set requests [grant_loop_requests]
+  set path [find_timing_paths -path_delay max -corner slow -from $requests]
+  puts $handle [format "%s grant loop: worst slack %.1f ps from %d request registers (%s to %s)" $stage \
+    [get_property $path slack] [llength $requests] [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]]]
+  report_checks -path_delay max -corner slow -from $requests -group_path_count 10 -endpoint_path_count 1 -digits 1 \
+    > $reports/grant_loop.txt
   close $handle
 
   file delete $reports/skew.txt $reports/latency.txt
