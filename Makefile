@@ -24,7 +24,7 @@ SYNTH_DIR := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
 
-.PHONY: all synth counts floorplan place cts global-route route eco final views scan-shift scan-shift-selftest check-final check-bumps signoff reset-x picture check check-selftest equiv equiv-selftest early ci ci-function ci-flow tools-present clean FORCE
+.PHONY: all synth counts floorplan place cts global-route route eco final views scan-shift scan-shift-selftest check-final check-bumps equiv-final signoff reset-x picture check check-selftest equiv equiv-selftest early ci ci-function ci-flow tools-present clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture check
@@ -73,7 +73,7 @@ $(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.key
 floorplan: $(FLOORPLAN_DIR)/floorplan.odb
 
 # Placement with scan chains, repair and timing at the slow corner
-PLACE_SCRIPTS := $(addprefix $(FLOW_DIR)/,setup.tcl checks.tcl constraints.tcl place.tcl scan_stitch.tcl)
+PLACE_SCRIPTS := $(addprefix $(FLOW_DIR)/,setup.tcl checks.tcl constraints.tcl grant_loop.tcl place.tcl scan_stitch.tcl)
 $(PLACE_DIR)/inputs.key: $(FLOORPLAN_DIR)/floorplan.odb FORCE
 	$(call content_key,$(FLOORPLAN_DIR)/floorplan.odb $(PLACE_SCRIPTS) $(FUNC_SDC),$(TOOL_VERSIONS))
 
@@ -88,7 +88,7 @@ place: $(PLACE_DIR)/placed.odb
 
 # Clock trees, then repair at the slow and fast corners
 CTS_DIR := $(BUILD)/cts
-CTS_SCRIPTS := $(addprefix $(FLOW_DIR)/,corners.tcl checks.tcl constraints.tcl cts.tcl stage_reports.tcl)
+CTS_SCRIPTS := $(addprefix $(FLOW_DIR)/,corners.tcl checks.tcl constraints.tcl grant_loop.tcl cts.tcl stage_reports.tcl)
 $(CTS_DIR)/inputs.key: $(PLACE_DIR)/placed.odb FORCE
 	$(call content_key,$(PLACE_DIR)/placed.odb $(CTS_SCRIPTS) $(FUNC_SDC),$(LAYOUT_CTS_ARGS) $(TOOL_VERSIONS))
 
@@ -103,7 +103,7 @@ cts: $(CTS_DIR)/cts.odb
 
 # Global route of the signals on M2 to M7, with timing on its parasitics
 ROUTE_DIR := $(BUILD)/route
-ROUTE_SCRIPTS := $(addprefix $(FLOW_DIR)/,corners.tcl checks.tcl constraints.tcl route.tcl stage_reports.tcl)
+ROUTE_SCRIPTS := $(addprefix $(FLOW_DIR)/,corners.tcl checks.tcl constraints.tcl grant_loop.tcl route.tcl stage_reports.tcl)
 $(ROUTE_DIR)/inputs.key: $(CTS_DIR)/cts.odb FORCE
 	$(call content_key,$(CTS_DIR)/cts.odb $(ROUTE_SCRIPTS) $(FUNC_SDC),$(TOOL_VERSIONS))
 
@@ -132,7 +132,7 @@ route: $(ROUTE_DIR)/routed.odb
 
 # ECO on the routed database, on extracted parasitics
 ECO_DIR := $(BUILD)/eco
-ECO_SCRIPTS := $(addprefix $(FLOW_DIR)/,corners.tcl checks.tcl constraints.tcl eco.tcl stage_reports.tcl)
+ECO_SCRIPTS := $(addprefix $(FLOW_DIR)/,corners.tcl checks.tcl constraints.tcl grant_loop.tcl eco.tcl stage_reports.tcl)
 $(ECO_DIR)/inputs.key: $(ROUTE_DIR)/routed.odb FORCE
 	$(call content_key,$(ROUTE_DIR)/routed.odb $(ECO_SCRIPTS) $(FUNC_SDC),$(TOOL_VERSIONS))
 
@@ -216,14 +216,24 @@ check-bumps: $(FINAL_DIR)/final.def
 	python3 scripts/bump_sources.py --def $< --out $(FINAL_DIR)/bumps.toml
 	cmp signoff/mmvd.bumps.toml $(FINAL_DIR)/bumps.toml || { echo "signoff/mmvd.bumps.toml differs from the final grid's bumps"; exit 1; }
 
+# Equivalence of the final netlist with the RTL, in functional mode
+$(BUILD)/equiv_final/equiv.pass: $(FINAL_DIR)/final.odb $(EQUIVALENCE)
+	@rm -f $@
+	/usr/bin/time -f 'equiv final: %e s wall, %M kB' $(EQUIVALENCE) $(BUILD)/equiv_final $(SYNTH_DIR)/files.txt $(FINAL_DIR)/final_functional.v $(SYNTH_DIR)/stages
+	@touch $@
+
+equiv-final: $(BUILD)/equiv_final/equiv.pass
+
 # Sign-off: every result rebuilt to GDS, the project's own checks and the sign-off command's whole run.
 # Each check runs even where an earlier one failed; the target fails if any did.
-OWN_CHECKS := check-final check-bumps scan-shift scan-shift-selftest reset-x
+OWN_CHECKS := check-final check-bumps scan-shift scan-shift-selftest reset-x equiv-final
 SIGNOFF_WHOLE_JOBS ?= 4
+# --record renews runs/signoff.csv, which is then committed
+SIGNOFF_ARGS ?=
 signoff: views
 	@failed=""; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	signoff run signoff/mmvd.toml -j $(SIGNOFF_WHOLE_JOBS) || failed="$$failed signoff"; \
+	signoff run signoff/mmvd.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 
 reset-x:

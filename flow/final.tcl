@@ -5,7 +5,8 @@ read_db $::env(ECO_DB)
 set block [ord::get_db_block]
 
 # Filler in every row, in the flavour of its neighbours. Taps stay where they are.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
@@ -14,8 +15,8 @@ check_supplies final
 
 write_db $::env(STAGE_DIR)/final.odb
 write_def $::env(STAGE_DIR)/final.def
-write_verilog $::env(STAGE_DIR)/final.v
-write_verilog -include_pwr_gnd $::env(STAGE_DIR)/final_pg.v
+write_verilog -remove_cells $fillers $::env(STAGE_DIR)/final.v
+write_verilog -include_pwr_gnd -remove_cells $fillers $::env(STAGE_DIR)/final_pg.v
 
 # Counts of the final layout
 set counts [dict create]
@@ -26,3 +27,10 @@ foreach inst [$block getInsts] {
   dict incr counts $kind
 }
 puts "final: [dict get $counts cell] cells, [dict get $counts macro] macros, [dict get $counts tap] taps, [dict get $counts filler] fillers"
+
+# A copy for the equivalence check leaves out taps and the scan outputs, because the check compares
+# functional mode and the RTL ties them low. The database is not written again after this.
+foreach bterm [$block getBTerms] {
+  if {[string match scan_out* [$bterm getName]]} { odb::dbBTerm_destroy $bterm }
+}
+write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $::env(STAGE_DIR)/final_functional.v

@@ -13,7 +13,10 @@ if {$view eq "abstract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   foreach corner {slow typical fast} { write_spef $views/${top}_$corner.spef }
-  write_verilog $views/$top.v
+  set fillers [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[string match FILLER* [[$inst getMaster] getName]] ? [[$inst getMaster] getName] : [continue]}
+  }]]
+  write_verilog -remove_cells $fillers $views/$top.v
 
 # Constraints of one mode against the built tree
 } elseif {$view eq "sdc"} {
