@@ -77,9 +77,41 @@ The block takes its supply from the chip's bump array: a VDD and a VSS bump ever
 offset by 25 um, each bump reaching the block's M9 straps under a 16 um pad. The block's static drop budget is 3%
 of the supply on each rail, and the chip's own drop above the M9 straps comes on top of it.
 
+The block's M9 straps run north-south, VSS on x = 25 um and VDD on x = 50 um modulo 50 um from the block's origin.
+The block must therefore be placed with its origin on the bump grid, VSS bumps at (25, 25) um and VDD bumps at
+(50, 50) um from it, or at another offset that is a multiple of 50 um. Sign-off fed the grid at those bumps alone.
+
 Scan
 ----
 
 Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 14 on ``clk`` and chain 15 on
 ``ring_clk``. ``scan_en`` high shifts every scan flip-flop and opens every clock gate. In functional mode
 ``scan_en`` must be held low.
+
+Views
+-----
+
+``make views`` builds the hand-off views from the final layout into ``build/flow/views/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout
+     - ``mmvd_top.gds``
+   * - abstract
+     - ``mmvd_top.lef``
+   * - netlist
+     - ``mmvd_top.v``
+   * - timing models
+     - ``mmvd_top_slow.lib``, ``mmvd_top_typical.lib``, ``mmvd_top_fast.lib`` (SS, TT and FF)
+   * - parasitics
+     - ``mmvd_top_slow.spef``, ``mmvd_top_typical.spef``, ``mmvd_top_fast.spef``
+   * - constraints
+     - ``mmvd_top_func.sdc``, ``mmvd_top_shift.sdc``
+
+Each timing model is written in a session that loads its corner alone, from the functional constraints without
+their driving cells, so that no arc carries the input driver's delay. The kit has one set of extraction rules, so
+the three SPEF files hold the same parasitics. The SRAMs are empty cells in the GDS, because the kit ships no layout
+for them, and the chip's GDS must bring their layouts. The netlist leaves out filler cells.

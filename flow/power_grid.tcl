@@ -12,10 +12,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 2.0
-# M9 alternates VSS and VDD every 25 um, VSS on x = 25 um and VDD on x = 50 um modulo 50, which puts
-# each bump pad of the chip's 50 um array over a strap of its own rail.
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 22.84
+# M8 and M9 alternate VSS and VDD every 6.25 um, VSS on multiples of 12.5 um in the die's coordinates.
+# Each 16 um pad of the chip's 50 um bump array then lies over M9 straps of its own rail, and the
+# straps spread a bump's current wide enough: with M9 straps of one rail 50 um apart VDD dropped 5.9%.
+# The straps keep to 1.6 um, under the kit's widest wire of 2 um on M8 and M9.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 10.34
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 10.34
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
