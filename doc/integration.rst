@@ -77,9 +77,11 @@ The block takes its supply from the chip's bump array: a VDD and a VSS bump ever
 offset by 25 um, each bump reaching the block's M9 straps under a 16 um pad. The block's static drop budget is 3%
 of the supply on each rail, and the chip's own drop above the M9 straps comes on top of it.
 
-The block's M9 straps run north-south, VSS on x = 25 um and VDD on x = 50 um modulo 50 um from the block's origin.
-The block must therefore be placed with its origin on the bump grid, VSS bumps at (25, 25) um and VDD bumps at
-(50, 50) um from it, or at another offset that is a multiple of 50 um. Sign-off fed the grid at those bumps alone.
+The block's M9 straps run north-south, VSS on multiples of 12.5 um from the block's origin and VDD halfway
+between. Sign-off fed the grid at VSS bumps on (25, 25) um and VDD bumps on (50, 50) um from the origin, each
+repeated every 50 um, and at those alone. The block must be placed so that the chip's bumps fall on that grid. A
+shift by a multiple of 12.5 um in x keeps every pad over straps of its own rail, but its drop has not been
+analysed.
 
 Scan
 ----

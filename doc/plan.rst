@@ -442,9 +442,10 @@ SRAM) plus the specification's 2.5 mW a 256x64 and 1.5 mW a 128x64 bank. The blo
 array, a VDD and a VSS bump every 50 um on each rail (offset by 25 um), each modelled as the M9 strap points under a
 16 um pad. The static drop limit is 3% a rail (21 mV at 0.7 V).
 
-The M9 straps (1.6 um wide, running north-south) follow the bump array: VSS on x = 25 um and VDD on x = 50 um,
-modulo 50 um in the block's coordinates, so that each pad covers one strap of its own rail. With straps every 25 um
-on each rail, the rails' 25 um offset would put every VSS pad over a VDD strap. The bumps sit at (25, 25) um for VSS
-and (50, 50) um for VDD, repeated every 50 um in x and y, and those whose pad lies wholly inside the L feed the
-block: 21 VDD and 24 VSS bumps, each as three points 6 um apart along its strap. scripts/bump_sources.py writes these
-points from the final DEF into the sign-off configuration (signoff/mmvd.bumps.toml).
+M8 (east-west) and M9 (north-south) alternate VSS and VDD straps of 1.6 um every 6.25 um, VSS on multiples of
+12.5 um in the block's coordinates and VDD halfway between. The bumps sit at (25, 25) um for VSS and (50, 50) um
+for VDD, repeated every 50 um in x and y, so each VDD pad covers two VDD straps and each VSS pad one VSS strap.
+Those whose pad lies wholly inside the L feed the block: 21 VDD and 24 VSS bumps, each as three points 6 um apart
+along each strap under it. scripts/bump_sources.py writes these points from the final DEF into the sign-off
+configuration (signoff/mmvd.bumps.toml). M9 has 0.4 ohm a square, so the straps are dense: with one M9 strap a
+rail every 50 um the first whole sign-off read 5.9% of drop on VDD (runs/first_pass.rst).
