@@ -402,7 +402,9 @@ At SS, 0.63 V and 100 C the period is 841.7 ps, with 25 ps of setup uncertainty 
 (10% on the macros, whose views are typical only: clock to output 218 ps, setup and hold 50 ps). An SRAM output
 is registered before any crossbar logic, about 240 ps after the edge. The grant loop sits in one compact region
 with wires under 40 um and must close revision A0 with 150 ps of setup slack, which the B0 change of priority
-will use. The registered bank addresses then have a whole cycle to reach the banks. Inputs are registered at the
+will use. No repair aims past zero slack by itself, so during each repair of the flow the paths from the loop's
+request registers get a maximum delay of the period less 150 ps, which is taken off again afterwards
+(flow/grant_loop.tcl). The constraints handed off and signed off carry no such bound. The registered bank addresses then have a whole cycle to reach the banks. Inputs are registered at the
 pin, so a fill input has about 355 ps from pin to register, a descriptor 475 ps and an original row 435 ps.
 Outputs leave from registers beside their pins. ``res_ready`` drives the hold of the result register directly,
 with about 437 ps for its logic. An 8-tap filter is two pipeline stages.
@@ -449,3 +451,11 @@ Those whose pad lies wholly inside the L feed the block: 21 VDD and 24 VSS bumps
 along each strap under it. scripts/bump_sources.py writes these points from the final DEF into the sign-off
 configuration (signoff/mmvd.bumps.toml). M9 has 0.4 ohm a square, so the straps are dense: with one M9 strap a
 rail every 50 um the first whole sign-off read 5.9% of drop on VDD (runs/first_pass.rst).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9b847d8, in which its files last changed. The first whole sign-off of revision A0
+(runs/first_pass.rst) called for no RTL change: the longest paths kept 50 ps of setup slack, global routing had no
+overflow and no congested elbow, and the grant loop reached its 150 ps reserve by repair. From here an RTL change
+needs a reason from a report, a review or a failing test, and its run record names that reason.

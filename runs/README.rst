@@ -96,3 +96,14 @@ says sign-off. Overflow is that of the global route.
      - 0 router violations
      - 31,377 design area
      - route.rst
+   * - first whole sign-off
+     - 1b1635f
+     - 3
+     - GDS, whole sign-off
+     - +49.9 at sign-off (SS)
+     - 0
+     - -0.5 at sign-off (FF)
+     - 0
+     - 0 router violations, 0 deck markers outside the stock rules
+     - 17,795 standard cells, 48.3% of the L
+     - first_pass.rst
