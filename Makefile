@@ -141,6 +141,8 @@ $(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.key
 	  /usr/bin/time -f 'eco: %e s wall, %M kB' $(LAYOUT) $(FLOW_DIR)/eco.tcl > eco.log 2>&1 || { tail -20 eco.log; exit 1; }
 	@grep -h '^routed:\|^repair:\|^eco' $(ECO_DIR)/eco.log
 
+$(ECO_DIR)/eco.def: $(ECO_DIR)/eco.odb
+
 eco: $(ECO_DIR)/eco.odb
 
 # Final database with filler, its netlists and GDS
@@ -244,7 +246,12 @@ $(PLACE_DIR)/placed.png: $(PLACE_DIR)/placed.def $(FLOW_DIR)/picture.tcl
 	cd $(PLACE_DIR) && QT_QPA_PLATFORM=offscreen DEF=placed.def PICTURE=placed.png PICTURE_RESOLUTION=0.25 \
 	  openroad -exit $(FLOW_DIR)/picture.tcl > picture.log 2>&1 || { tail -20 picture.log; exit 1; }
 
-picture: $(PLACE_DIR)/placed.png
+# Picture of the final routed layout
+$(FINAL_DIR)/final.png: $(ECO_DIR)/eco.def $(FLOW_DIR)/picture.tcl
+	cd $(ECO_DIR) && QT_QPA_PLATFORM=offscreen DEF=eco.def PICTURE=$(abspath $(FINAL_DIR))/final.png PICTURE_RESOLUTION=0.5 \
+	  openroad -exit $(FLOW_DIR)/picture.tcl > picture.log 2>&1 || { tail -20 picture.log; exit 1; }
+
+picture: $(PLACE_DIR)/placed.png $(FINAL_DIR)/final.png
 
 # Floorplan and scan targets held against the placed layout
 check: $(PLACE_DIR)/placed.def

@@ -107,3 +107,14 @@ says sign-off. Overflow is that of the global route.
      - 0 router violations, 0 deck markers outside the stock rules
      - 17,795 standard cells, 48.3% of the L
      - first_pass.rst
+   * - second whole sign-off
+     - 4b3d442
+     - 3
+     - GDS, whole sign-off
+     - +24.1 at sign-off (SS)
+     - 0
+     - +4.5 at sign-off (FF)
+     - 0
+     - 0 router violations, 0 deck markers outside the stock rules
+     - 17,949 standard cells, 48.5% of the L
+     - first_pass.rst

@@ -116,3 +116,74 @@ the loop's paths get a maximum delay of the period less 150 ps, taken off afterw
 
 None of the misses called for an RTL change: the longest paths have 50 ps to spare, the routing has no
 congested elbow, and the grant loop closed by repair.
+
+Second run
+----------
+
+``make signoff SIGNOFF_ARGS=--record`` on commit 4b3d442, with the three fixes above. The own checks all passed
+(floorplan of the final layout, bump sources, scan shift with its self-test failing on chain 4 as it should,
+four-state reset, and the final netlist's equivalence with the RTL in 26 s). The sign-off run took 6,041 s::
+
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  routing      5 of 5 items passed
+    PASS  drc          3 of 3 items passed
+    ERROR rtl          0 of 1 items passed
+    OPEN  mutants      1 of 2 items passed
+    SIGNOFF FAIL mmvd (not signed off): 26 passed; failed: rtl; open: mutants
+
+The RTL check fails as before. Its tool row was added to signoff/pending after this run had started, and a
+later ``signoff run --only rtl`` reads it (below). The record check is not applicable on a run that writes the
+record; runs/signoff.csv holds this run's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run (1b1635f)
+     - second run (4b3d442)
+   * - setup slack at SS, func / shift
+     - +49.9 / +412.0 ps
+     - +24.1 / +454.4 ps
+   * - setup slack at TT and FF, func
+     - +169.2, +219.4 ps
+     - +146.9, +208.9 ps
+   * - hold slack at SS, TT, FF (both modes)
+     - +18.3, +15.1, -0.5 ps
+     - +17.9, +13.9, +4.5 ps
+   * - static drop VDD / VSS
+     - 5.89% (41.2 mV) / 2.83% (19.8 mV)
+     - 1.15% (8.0 mV) / 1.81% (12.7 mV)
+   * - power at TT
+     - 110.3 mW
+     - 110.7 mW (macros 60.7, clock 13.0, leakage 2.8)
+   * - clock skew, port skew, clock slew
+     - 43.3, 13.3, 39.6 ps
+     - 40.5, 22.0, 38.1 ps
+   * - placed cells, standard-cell area
+     - 100,645, 17,795 um2
+     - 102,105, 17,949 um2
+   * - utilization over the L (own check)
+     - 48.3%
+     - 48.5%
+   * - grant loop (flow's extraction)
+     - 134.1 ps
+     - 218.3 ps
+   * - wire length, vias
+     - 810,253 um, 978,104
+     - 825,746 um, 987,642
+
+Setup at SS fell by 26 ps because the harder input hold put up to four hold buffers on the fill inputs: the
+worst path is now ``fill_data[116]`` into ``u_fill_in.u_skid.entry_data[116]`` at the flow's +0.3 ps, which
+sign-off, whose reference register arrives earlier at SS, reads at +24.1 ps. The die bounding box stays
+323.136 x 268.920 um (86,898 um2), on an L of 65,173 um2.
+
+.. image:: ir_second_pass_vdd.png
+   :alt: VDD drop, second pass
+
+.. image:: ir_second_pass_vss.png
+   :alt: VSS drop, second pass
+
+Not done in this pass: a third whole run after the pending row for the RTL check, and any work on the mutant
+bar beyond the tool row.
