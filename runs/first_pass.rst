@@ -133,8 +133,9 @@ four-state reset, and the final netlist's equivalence with the RTL in 26 s). The
     OPEN  mutants      1 of 2 items passed
     SIGNOFF FAIL mmvd (not signed off): 26 passed; failed: rtl; open: mutants
 
-The RTL check fails as before. Its tool row was added to signoff/pending after this run had started, and a
-later ``signoff run --only rtl`` reads it (below). The record check is not applicable on a run that writes the
+The RTL check fails as before. Its tool row was added to signoff/pending after this run had started. A later
+``signoff run --only rtl`` on the same tree (133 s) reads the row and ends with the check OPEN, so with both rows
+the whole run stands at SIGNOFF OPEN, not signed off. The record check is not applicable on a run that writes the
 record; runs/signoff.csv holds this run's figures.
 
 .. list-table::
