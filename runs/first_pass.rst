@@ -150,6 +150,9 @@ record; runs/signoff.csv holds this run's figures.
    * - setup slack at TT and FF, func
      - +169.2, +219.4 ps
      - +146.9, +208.9 ps
+   * - setup slack at TT and FF, shift
+     - +550.5, +599.7 ps
+     - +562.5, +608.9 ps
    * - hold slack at SS, TT, FF (both modes)
      - +18.3, +15.1, -0.5 ps
      - +17.9, +13.9, +4.5 ps
