@@ -98,7 +98,7 @@ every 6.25 um, each rail every 12.5 um, at the kit's 1.6 um strap (the limit is 
 reset loop (``buffer_tag``, ``pq_pred``, ``job_entry``, the SATD rows and others) as ``$mem_v2`` cells with
 memory init ports that its memory mapping does not turn into flip-flops. Its second reader, read_verilog, stops
 at the package import in the module header (``rtl/mmvd_ring.sv:9``), which is plain SystemVerilog. This stays in
-signoff/pending as a tool row. Its stand-in is ``make equiv-final``: eqcheck proves the final netlist equal to
+signoff/pending as a tool row. Its stand-in is ``make equiv-final``: the equivalence checker proves the final netlist equal to
 the RTL in functional mode, and the sign-off command's own equiv check proves the final netlist equal to the
 synthesized one.
 
