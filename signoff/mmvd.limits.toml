@@ -2,7 +2,8 @@
 # refinement array, one flat block on ASAP7. Both revisions (A0 and B0) are held to them.
 kind = "block"
 kit = "asap7"
-cells = 100000                         # ceiling: twice the planned size of about 50,000 standard cells
+cells = 100000                         # with the 1.5 size ratio, a ceiling of 150,000 synthesized cells:
+                                       # about twice the corrected planned size of 78,000 cells at 3 lanes
 
 [limits]
 ir_drop_pct = 3                        # static drop on each rail
@@ -89,3 +90,11 @@ max = 5
 figure = "bi16_lane_cycles"
 value = "bench_max_bi16_cycles * bench_lanes"
 max = 24000
+
+# Outline, fixed at RTL freeze. Utilization 46% over the L at placement: 16,750 um2 of placed
+# standard cells and taps plus 13,363 um2 of macros over 0.46 gives an L of 65,460 um2, and the
+# bounding box is that over 0.75. The floor keeps placement utilization at or below 47%.
+[[goal]]
+figure = "die_area_um2"
+min = 85400
+max = 87300
