@@ -117,3 +117,60 @@ named by their plusargs in design.json; cases are folders of tests/cases/.
      - Step 2 always filters both lists from the reference set, whole or not; copies happen only in step 3
        (plan, Jobs and schedule).
      - ``test=mix`` on case mix (ratios 128 and +-1, whose list-1 quarter-sample offsets round to zero)
+
+Revision B0
+-----------
+
+B0's rules (interface and plan, Revision B0) were reviewed in the same way on the statement of work and the
+specification alone, before the patches' RTL was written. The review worked ages at their limit, equal and
+unequal ages on one bank, a refusal in the cycle of a core reset, the refusal bound at 3, 4 and 5 lanes (by an
+exhaustive search of request sequences at one bank), a ring update and a ring reset with the 147-bit ring, ties at
+equal distance and base, ties with ``base1_enable`` clear, and B0 with the new bit clear against A0. It found no
+fault in the rules themselves at 3 lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 33 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The stated bound of 3 + l refusals in a row is false at 5 lanes: lanes 0 to 3 re-read one bank right after
+       each grant, and from the fourth cycle they take turns ahead of lane 4, which waits at age 3 for ever. At 3
+       lanes the longest runs are 1, 2 and 2 refusals, so 5 could never be reached.
+     - high
+     - The bound is ``LANES`` - 1 refusals in a row, which needs an age limit of at least ``LANES`` - 1; B0 is
+       specified for 3 and 4 lanes (interface, Oldest refusal first).
+     - model/grant_bound.py (every sequence at one bank); the B0 bench asserts the bound on every lane
+   * - B2
+     - The age table's reset row said the synchronizer's third stage is high, and the cycle before the clearing
+       edge can match the reset row and the refused row at once.
+     - low
+     - The row reads "asserts the reset", and the first row that applies decides.
+     - B0 bench run ``test=reset_core``
+   * - B3
+     - "B0 with the bit clear returns what A0 returns for every CU" fails where a ring update or a core reset meets
+       a different CU, because B0's grants move in time.
+     - low
+     - The claim holds for CUs evaluated with the same configuration.
+     - B0 bench runs against the model, which takes each CU's configuration
+   * - B4
+     - The plan put "the ring bit" on chain 15, but three of the five new flip-flops (the core's copy and the two
+       slot bits) are on ``clk``.
+     - low
+     - The chain bit and its holding register bit join chain 15, the clk-side bits a chain on ``clk`` (plan,
+       ECO rules).
+     - scan shift simulation of B0's final netlist
+   * - B5
+     - A0's "146-bit shift register" and "ties are resolved by index" are not true of B0.
+     - editorial
+     - Both are qualified with B0's ring length and rule.
+     - none needed
+   * - B6
+     - The statement of work counts eight flip-flops for the grant change; the plan had six at 3 lanes.
+     - editorial
+     - The plan gives both: two a lane, eight at four lanes.
+     - none needed

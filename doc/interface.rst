@@ -213,7 +213,7 @@ takes one result a CU without a bubble, and each result is presented until it is
 Register ring
 -------------
 
-The ring is a 146-bit shift register on ``ring_clk``. At a rising edge with ``ring_shift`` high the chain moves
+The ring is a 146-bit shift register (147 bits in revision B0) on ``ring_clk``. At a rising edge with ``ring_shift`` high the chain moves
 one place toward bit 0: bit 145 takes ``ring_sdi`` and bit 0 leaves on ``ring_sdo``, which is the chain's bit 0
 held in a register. So the bit shifted in first ends at bit 0 after 146 edges. At an edge with ``ring_update``
 high and ``ring_shift`` low the chain's contents become the new configuration (below). ``ring_update`` with
@@ -308,7 +308,8 @@ Requests that meet
 Two lanes on one bank. Each bank takes one access a cycle. Fill writes go first (they only reach the set that
 no lane reads), then lanes' writes to the filtered banks in lane order, then lanes' reads in lane order. A refused
 request is presented again in the next cycle. Results do not depend on this order, since every offset's cost
-comes from the same samples whatever the timing, and ties are resolved by index.
+comes from the same samples whatever the timing, and ties are resolved by index (by the rule of revision B0's
+``tie_distance_first`` where that bit is set).
 
 A filtered-bank write and read in one cycle. They conflict like any two accesses, and the write goes first. The
 schedule never lets it happen for one candidate's data: a candidate's copies start only after its base tiles are
@@ -330,3 +331,67 @@ Scan
 ``scan_en`` high selects shift in every scan flip-flop and opens every clock gate. Chains 0 to 14 are on ``clk``
 from ``scan_in[i]`` to ``scan_out[i]``; chain 15 holds the ring domain on ``ring_clk``. In functional mode
 ``scan_en`` must be low and the scan outputs are not defined.
+
+Revision B0
+-----------
+
+Revision B0 differs from A0 in two rules, the order of reads at a bank and the tie-break of equal costs, and in
+one more ring bit. Everything else on this page holds for both revisions.
+
+Oldest refusal first
+~~~~~~~~~~~~~~~~~~~~
+
+Each lane keeps a refusal age of two bits for its read request. At each rising ``clk`` edge the age becomes the
+one of the first row below that applies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition in the cycle before the edge
+     - age after the edge
+   * - the core is in reset (the synchronizer's third stage asserts the reset)
+     - 0
+   * - the lane presented a read and it was refused
+     - the age plus 1, held at 3
+   * - the lane presented a read and it was granted, or presented none
+     - 0
+
+Within a bank the order is the fill write first, then lanes' writes in lane order, as in A0, then lanes' reads by
+age, the larger age first, and equal ages in lane order. The bank takes the first request in that order and every
+other request to it is refused. The ages decide only between reads of one bank, so a read that no other request
+meets is granted at any age.
+
+Because the schedule never lets a fill or a lane's write meet a read on one bank (see Requests that meet), only
+reads refuse reads. A waiting read's age grows by one a cycle and every lane that takes the bank from it drops to
+age 0, so each other lane can take the bank from it at most once until the waiting read reaches age 3. A read is
+therefore refused at most ``LANES`` - 1 times in a row, 2 at ``LANES`` = 3 and 3 at ``LANES`` = 4. The bound needs
+an age limit of at least ``LANES`` - 1: at ``LANES`` = 5 four lanes can take turns ahead of a fifth at age 3 for
+ever, so B0 is specified for 3 and 4 lanes only. model/grant_bound.py searches every sequence of requests at one
+bank and gives the longest run of refusals for each lane count. In A0 a read can be refused for as long as lower
+lanes keep reading its bank.
+
+Tie-break of equal costs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+B0's ring has 147 bits. Bit 146 is new and every other field keeps its place, so the chain moves as before with
+one more bit: bit 146 takes ``ring_sdi``, bit 145 takes bit 146, and the bit shifted in first ends at bit 0 after
+147 edges. A tool that shifts 146 bits into B0 leaves every field one place off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - field
+     - reset
+     - meaning
+   * - 146
+     - ``tie_distance_first``
+     - 0
+     - 1: equal costs go to the smaller distance index, then to base 0, then to the smaller direction.
+       0: equal costs go to the smaller offset index (base, then distance, then direction), as in A0
+
+The bit travels with the rest of the configuration: it is copied into the holding register at an update,
+transferred to the core, and latched for each CU when its descriptor is taken, so a CU keeps the rule it started
+with. The result's ``index`` field is the offset index in both cases. With the bit clear B0 returns what A0
+returns for every CU evaluated with the same configuration. The timing of grants differs, so a ring update or a
+core reset can meet a different CU in B0 than in A0.

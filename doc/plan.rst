@@ -111,7 +111,7 @@ Cost and selection
 with lambda, rate and lambda_enable from the register ring (doc/interface.rst, Register ring). cost is at most
 23 bits and is returned in 24. The winner is the offset of lowest cost among those of base 0 and, when
 ``base1_enable`` is set, those of base 1. Equal costs go to the smaller index, which is the order base, then
-distance, then direction. The result is therefore a function of the samples and the configuration alone,
+distance, then direction (in revision B0 with ``tie_distance_first`` set: distance, base, direction). The result is therefore a function of the samples and the configuration alone,
 independent of lane order, bank conflicts and stalls, and the model predicts it exactly.
 
 A refused descriptor (doc/interface.rst, Descriptor) gives index 0, cost 0xFFFFFF and the error bit.
@@ -368,7 +368,7 @@ slot when its descriptor is taken. A CU's result leaves when all 64 offsets have
 Register ring
 ~~~~~~~~~~~~~
 
-The ring side (``mmvd_ring``) holds the 146-bit chain, the holding register and the side of the transfer that
+The ring side (``mmvd_ring``) holds the 146-bit chain (147 in revision B0), the holding register and the side of the transfer that
 runs on ``ring_clk``. Its states are: after reset, wait until the core's acknowledge is low, then load the holding
 register from the chain; idle; a transfer with the request high until the acknowledge is seen; and the end of the
 transfer until the acknowledge is low again. An update while not idle sets a pending flag, which is served on the
@@ -451,6 +451,50 @@ Those whose pad lies wholly inside the L feed the block: 21 VDD and 24 VSS bumps
 along each strap under it. scripts/bump_sources.py writes these points from the final DEF into the sign-off
 configuration (signoff/mmvd.bumps.toml). M9 has 0.4 ohm a square, so the straps are dense: with one M9 strap a
 rail every 50 um the first whole sign-off read 5.9% of drop on VDD (runs/first_pass.rst).
+
+Revision B0
+-----------
+
+B0 makes two late changes on A0's routed database as engineering change orders (ECOs): reads at a bank are
+ordered by refusal age instead of lane order, and a new ring bit selects a tie-break by distance. The rules are
+in the interface (Revision B0). A0's RTL and scripts stay as they are, and B0's RTL is A0's with two patches in
+eco/, which make applies to a copy.
+
+Grant order
+~~~~~~~~~~~
+
+The ages sit in the arbiter beside the loop's request registers, two flip-flops a lane: six at ``LANES`` = 3, and
+eight at the four lanes that the statement of work's count of eight assumes.
+We do not reorder the arbiter. Instead each lane's read request is withdrawn from A0's grant logic when a read of
+another lane on the same bank comes before it by age, so exactly one read of each bank is left, and A0's conflict
+check and its bank-side select of the first request take that read unchanged. A withdrawn read is refused like any
+other. For each pair of lanes this costs one 5-bit bank compare and a compare of the two ages, and for each lane
+an AND-OR and the age's update from its request and grant, about 80 gates at three lanes.
+
+The withdrawal adds the bank compare and one AND-OR in front of the loop's grant, about 60 to 80 ps at SS, which
+the 150 ps that A0 keeps on the loop was reserved for. The ages themselves come from registers and meet the bank
+compare in parallel.
+
+Tie-break
+~~~~~~~~~
+
+With ``tie_distance_first`` set, the cost unit compares (cost, key) pairs, where the key is the offset index
+reordered as distance, base, direction (bits 4:2, 5 and 1:0 of the index). The key is formed where the index
+enters the fourth stage's register, from the bit of the offset's slot, so the compare and the slot's held winner
+work on keys without change. On the way to the result the slot's held key is turned back into the index with the
+slot's own bit. With the bit clear the key is the index. The change takes four 2:1 selects into the index
+register, one select of the slot's bit, and eight selects back to the index (two slots of four bits), plus five
+flip-flops: the chain bit, its holding register bit, the core's active copy and one bit in each CU slot.
+
+ECO rules
+~~~~~~~~~
+
+Each ECO is a script on the routed database (flow/eco_b0_grant.tcl, then flow/eco_b0_tie.tcl on the first one's
+result). New cells are placed in free sites beside the logic they join and new flip-flops join the nearest leaf
+of the existing clock tree and an existing scan chain: the ages, the core's copy of the new bit and its two slot
+bits a chain on ``clk``, and the chain bit and its holding register bit chain 15 on ``ring_clk``. Each
+ECO moves or resizes at most 500 existing instances, reroutes only the nets it touches and leaves the macros, pins,
+power grid and clock tree as routed. Each is proved equivalent to its patched RTL.
 
 RTL freeze
 ----------
