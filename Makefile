@@ -88,7 +88,7 @@ place: $(PLACE_DIR)/placed.odb
 
 # Clock trees, then repair at the slow and fast corners
 CTS_DIR := $(BUILD)/cts
-CTS_SCRIPTS := $(addprefix $(FLOW_DIR)/,corners.tcl checks.tcl constraints.tcl grant_loop.tcl cts.tcl stage_reports.tcl)
+CTS_SCRIPTS := $(addprefix $(FLOW_DIR)/,corners.tcl checks.tcl constraints.tcl grant_loop.tcl cts.tcl scan_reorder.tcl stage_reports.tcl)
 $(CTS_DIR)/inputs.key: $(PLACE_DIR)/placed.odb FORCE
 	$(call content_key,$(PLACE_DIR)/placed.odb $(CTS_SCRIPTS) $(FUNC_SDC),$(LAYOUT_CTS_ARGS) $(TOOL_VERSIONS))
 
@@ -210,8 +210,8 @@ scan-shift-selftest: $(FINAL_DIR)/final.v $(SCAN_CHAINS)
 	grep -x 'SCAN SHIFT FAIL' $(BUILD)/scan_shift_selftest/scan_shift_broken/scan_shift.log
 
 # Floorplan, utilization, SLVT share, pin sides, macro orientation and chains of the final layout
-check-final: $(FINAL_DIR)/final.def
-	python3 scripts/check_floorplan.py --def $< --flow $(FLOW_DIR) --report $(FINAL_DIR)/check_floorplan.txt
+check-final: $(FINAL_DIR)/final.def $(PLACE_DIR)/placed.def
+	python3 scripts/check_floorplan.py --def $< --placed-def $(PLACE_DIR)/placed.def --flow $(FLOW_DIR) --report $(FINAL_DIR)/check_floorplan.txt
 
 # The power sources of the sign-off configuration must be the bumps that land on the final grid
 check-bumps: $(FINAL_DIR)/final.def
@@ -266,13 +266,18 @@ $(EQUIV_DIR)/equiv.pass: $(PLACE_DIR)/placed_functional.v $(EQUIVALENCE)
 
 equiv: $(EQUIV_DIR)/equiv.pass
 
-# The equivalence stage must fail on a netlist with one gate inverted
+# The equivalence stage must find a planted fault: the gate that drives res_valid swapped between
+# inverter and buffer, a difference that the proof reaches at once from the result's registers.
 equiv-selftest: $(PLACE_DIR)/placed_functional.v
 	mkdir -p $(BUILD)/equiv_selftest
-	awk '!done && /^ *XOR2x1_ASAP7_75t_R / { sub(/XOR2x1/, "XNOR2x1"); done = 1 } { print }' $< > $(BUILD)/equiv_selftest/inverted.v
-	! cmp -s $< $(BUILD)/equiv_selftest/inverted.v
-	if $(EQUIVALENCE) $(BUILD)/equiv_selftest/run $(SYNTH_DIR)/files.txt $(BUILD)/equiv_selftest/inverted.v $(SYNTH_DIR)/stages; then \
-	  echo "equivalence passed an inverted gate"; exit 1; fi
+	awk 'NR > 1 { if (!done && $$0 ~ /\.Y\(res_valid\)\);/) { if (sub(/INVx1_/, "BUFx2_", previous) || sub(/BUFx[0-9]+f?_/, "INVx1_", previous)) done = 1 } print previous } \
+	  { previous = $$0 } END { print previous; exit !done }' $< > $(BUILD)/equiv_selftest/planted.v
+	! cmp -s $< $(BUILD)/equiv_selftest/planted.v
+	if $(EQUIVALENCE) $(BUILD)/equiv_selftest/run $(SYNTH_DIR)/files.txt $(BUILD)/equiv_selftest/planted.v $(SYNTH_DIR)/stages \
+	    > $(BUILD)/equiv_selftest/run.log 2>&1; then \
+	  echo "equivalence passed a planted fault"; exit 1; fi
+	cat $(BUILD)/equiv_selftest/run.log
+	grep -q 'equiv: FAIL, not equivalent' $(BUILD)/equiv_selftest/run.log
 
 # Constraints and taps of the placed layout, as sign-off reads them
 EARLY_DIR ?= $(BUILD)/early

@@ -125,8 +125,11 @@ global_connect
 detailed_placement
 puts "cts: [llength $sram_gates] SRAM clock gates on the register tree, [llength $leaves] leaf and [llength $trunk] trunk nets"
 
-# Trunk at double width and spacing
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Trunk at double spacing. The router cannot draw wider wires on M2 to M7 of this kit (the cuts under
+# them would have to be as wide as the metal), and wrote a double-width rule's wires at the least width
+# and without the rule's spacing, so the rule asks for spacing alone, which shields the trunk from
+# coupling.
+create_ndr -name clock_trunk -spacing *2
 foreach net $trunk { assign_ndr -ndr clock_trunk -net [$net getName] }
 
 # Port budgets against the built tree
@@ -135,6 +138,8 @@ read_sdc_strict $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 # scan_en is left free, so that the shift paths and the scan inputs get hold repair as well.
 unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/scan_reorder.tcl
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $reports/skew_tree.txt
 report_worst_slack -max -digits 1 > $reports/slack_tree.txt

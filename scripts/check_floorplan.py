@@ -9,7 +9,7 @@ import sys
 from collections import defaultdict
 
 UTILIZATION_TARGET = 0.46
-UTILIZATION_BAND = (0.42, 0.50)
+UTILIZATION_BAND = (0.455, 0.465)
 SLVT_SHARE_MAX = 0.25
 CHANNEL_MIN_UM = 7.5
 HALO_UM = 1.0
@@ -159,7 +159,16 @@ class Report:
         self.failed += not passed
 
 
-def check(design, macros, flow_dir, report):
+def utilization_of(design, macros, l_area):
+    cells = {name: c for name, c in design["components"].items() if c["master"] in macros}
+    macro_area = sum(macros[c["master"]]["size"][0] * macros[c["master"]]["size"][1]
+                     for c in cells.values() if c["master"] in MACROS)
+    cell_area = sum(macros[c["master"]]["size"][0] * macros[c["master"]]["size"][1] for c in cells.values()
+                    if macros[c["master"]]["class"] == "CORE" and not c["master"].startswith("FILLER"))
+    return (cell_area + macro_area) / l_area, cell_area, macro_area
+
+
+def check(design, macros, flow_dir, report, placed=None):
     dbu = design["dbu"]
     die = [(x / dbu, y / dbu) for x, y in design["die"]]
     xs = sorted({x for x, _ in die})
@@ -178,17 +187,20 @@ def check(design, macros, flow_dir, report):
     report.item(is_l and abs(ratio - 1.2) < 0.01,
                 "outline", f"{len(die)} vertices, W x H {width:.3f} x {height:.3f} um (W/H {ratio:.3f}), L {l_area:.0f} um2")
 
-    # Utilization over the L
     macro_names = [name for name, c in cells.items() if c["master"] in MACROS]
-    macro_area = sum(macros[cells[n]["master"]]["size"][0] * macros[cells[n]["master"]]["size"][1] for n in macro_names)
     standard = [c for c in cells.values()
                 if macros[c["master"]]["class"] == "CORE" and not c["master"].startswith("FILLER")]
-    cell_area = sum(macros[c["master"]]["size"][0] * macros[c["master"]]["size"][1] for c in standard)
-    utilization = (cell_area + macro_area) / l_area
+
+    # Utilization over the L, held at placement; a later layout reports its own figure beside it
+    utilization, cell_area, macro_area = utilization_of(design, macros, l_area)
+    measured = f"cells {cell_area:.0f} um2, macros {macro_area:.0f} um2"
+    if placed is not None:
+        placed_utilization = utilization_of(placed, macros, l_area)[0]
+        measured = f"at placement; {100 * utilization:.2f}% in this layout ({measured})"
+        utilization = placed_utilization
     report.item(UTILIZATION_BAND[0] <= utilization <= UTILIZATION_BAND[1], "utilization",
-                f"{100 * utilization:.1f}% of the L (target {100 * UTILIZATION_TARGET:.0f}%, band "
-                f"{100 * UTILIZATION_BAND[0]:.0f} to {100 * UTILIZATION_BAND[1]:.0f}%), "
-                f"cells {cell_area:.0f} um2, macros {macro_area:.0f} um2")
+                f"{100 * utilization:.2f}% of the L (target {100 * UTILIZATION_TARGET:.0f}%, band "
+                f"{100 * UTILIZATION_BAND[0]:.1f} to {100 * UTILIZATION_BAND[1]:.1f}%) {measured}")
 
     # Notch
     in_notch = [name for name, c in cells.items()
@@ -443,6 +455,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--flow", required=True, help="folder of the flow's Tcl scripts")
+    parser.add_argument("--placed-def", help="placed DEF whose utilization is held, when --def is a later layout")
     parser.add_argument("--report")
     args = parser.parse_args()
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -453,7 +466,8 @@ def main():
     try:
         macros = read_lef(lefs)
         design = read_def(args.def_file)
-        check(design, macros, args.flow, report)
+        placed = read_def(args.placed_def) if args.placed_def else None
+        check(design, macros, args.flow, report, placed)
     except (OSError, ValueError, KeyError, ZeroDivisionError) as error:
         report.item(False, "check", f"could not run: {error}")
     text = "\n".join(report.lines) + f"\n{'FAIL' if report.failed else 'PASS'} check_floorplan: {report.failed} failed\n"
