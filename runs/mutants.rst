@@ -74,3 +74,69 @@ read only in a cycle that writes bank 8, when it loads the right word as well, s
 With 5 and 22 it is one of three survivors that change nothing at the ports but that the command cannot set aside,
 because its proofs stop at the RTL's inferred memories. The miss of one mutant stands in signoff/pending as a
 fault of the command, with these readings in its place.
+
+Checks bound into the design
+----------------------------
+
+``signoff run signoff/mmvd.toml -j 4 --only bench,mutants`` on the working tree of 00ef392 with the new bench
+checks: bench 16 of 16, mutants PASS, 26 of 30 caught over all modules (bar 26) and 17 of 20 in control logic.
+It took 5 min 20 s while another sign-off run shared the machine, and the bench's runs took 50 s in all (the
+command notes anything over 40 s). The RTL, the bench's other runs and the cases are those of 0b93c3d. An
+earlier pair of runs on a quieter machine gives the cost of the new run: 4 min 18 s with the checks against
+3 min 40 s for an unchanged copy, which caught 25 of 30.
+
+The two checks are in ``tb/mmvd_probes.sv`` and are bound into the design. The bench proper may not reach
+inside the design (the command's design check fails a bind or a hierarchical reference in it), so they run
+as a second bench, declared in ``signoff/mmvd.toml``. It is the same bench with the probe file and one run of
+its own (``+test=scan``), in which ``scan_en`` is high for six clk cycles with the core idle after power-up,
+followed by a core reset and the mix case with stalls on every stream.
+
+- The bank grant check looks at every falling clk edge outside the core reset. Each lane's read and write
+  grant must follow the order of the interface: the fill first, then lane writes to the filtered banks, then
+  lane reads, lanes in order within each group. A refused request must come again, unchanged, in the next
+  cycle.
+- The clock gate check is bound to the kit's gate cell, all 239 of them. Every cycle with ``scan_en`` high at
+  both of its falling edges must show a rising edge on the gated clock.
+
+Each check fails on a broken copy of the RTL in both simulators. With the test enable of SATD context 0,
+row 1 tied low:
+
+.. code-block:: text
+
+   [2035.114 ns] CHECK FAILED (probe): mmvd_tb.dut.u_satd.g_ctx[0].g_row[1].u_gate.u_icg.u_gate_check: no rising edge on the gated clock in a clk cycle with scan_en high
+
+With bit 3 of lane 2's write target inverted in lane 1's read-against-write compare:
+
+.. code-block:: text
+
+   [3627.336 ns] CHECK FAILED (probe): lane 1's read of bank 4 refused with no request ahead of it on that bank
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - unchanged 0b93c3d
+     - with the new checks
+   * - caught, all modules
+     - 25 of 30
+     - 26 of 30
+   * - caught, control logic
+     - 17 of 20
+     - 17 of 20
+   * - survivors
+     - 4, 5, 11, 18, 22, 95, 104, 107
+     - 5, 11, 18, 22, 95, 104, 107
+   * - mutant check, quieter machine
+     - 218 s
+     - 254 s
+
+Mutant 4 is now caught by the probe run. Mutant 11 still survives. The mutant check simulates a flattened
+netlist of the RTL, in which the arbiter's request and grant nets have lost their names, so the grant check
+has nothing to bind to there and its run prints ``bank grant check not bound (flattened build, no bank
+arbiter)``. The gate check still runs, because the flattened netlist keeps the kit's gate cells. The grant
+check runs wherever the design keeps its hierarchy, which includes the coverage check's runs of the second
+bench. Repeated by hand with the probe file, the twelve runs of the bench and the probe run all passed in
+Verilator, and the probe run passed in the team's simulator too. Survivors 5, 18, 22, 95, 104 and 107 keep the readings above.
+
+The command counts a second bench's catches only outside a release. The design's own bench alone still
+catches 25 of 30 (83.3%), so a release run misses the bar.

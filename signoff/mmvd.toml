@@ -36,6 +36,14 @@ model = ["rtl/macros/fakeram_256x64.v"]
 name = "fakeram7_128x64"
 model = ["rtl/macros/fakeram7_128x64.v"]
 
+# Probe run: the bench with checks bound into the bank arbiter and every clock gate. It stands apart
+# because the bench proper must not reach inside the design.
+[[extra_bench]]
+top = "mmvd_tb"
+files = ["tb/mmvd_tb.sv", "tb/mmvd_probes.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=scan +case=mix +stall=30 +res_stall=30 +seed=13"]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1218,6 +1218,22 @@ module mmvd_tb;
     $display("%0d scan stretches, each followed by a core reset", scan_stretches);
   endtask
 
+  // Scan mode with the core idle after power-up, then the core reset that it needs and the whole case
+  task automatic test_scan();
+    set_stalls(stall_pct);
+    for (int s = 0; s < 3; s++) hold[s] = 1'b1;
+    desc_hold_start = 1'b1;
+    power_up(8, 6, 1'b1);
+    scan_stretch(6);
+    core_reset(4);
+    scan_quiet = 1'b0;
+    res_force = 1'b0;
+    for (int s = 0; s < 3; s++) hold[s] = 1'b0;
+    wait_ready_back();
+    finish_case();
+    if (scan_stretches != 1) fail($sformatf("%0d scan stretches, expected 1", scan_stretches));
+  endtask
+
   // Four-state reset check: no control output is unknown once a reset has acted
 
   bit x_core_on = 1'b0;
@@ -1368,6 +1384,7 @@ module mmvd_tb;
       "xfer_core": test_xfer_core();
       "xfer_update": test_xfer_update();
       "xfer_ring": test_xfer_ring();
+      "scan": test_scan();
       "xcheck": test_xcheck();
       default: fail({"unknown +test=", test_name});
     endcase
