@@ -140,7 +140,7 @@ fault in the rules themselves at 3 lanes.
    * - B1
      - The stated bound of 3 + l refusals in a row is false at 5 lanes: lanes 0 to 3 re-read one bank right after
        each grant, and from the fourth cycle they take turns ahead of lane 4, which waits at age 3 for ever. At 3
-       lanes the longest runs are 1, 2 and 2 refusals, so 5 could never be reached.
+       lanes the longest run is 2 refusals for every lane, so 5 could never be reached.
      - high
      - The bound is ``LANES`` - 1 refusals in a row, which needs an age limit of at least ``LANES`` - 1; B0 is
        specified for 3 and 4 lanes (interface, Oldest refusal first).

@@ -7,6 +7,7 @@ import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import grant_bound  # noqa: E402
 import mmvd_model as model  # noqa: E402
 
 
@@ -337,6 +338,29 @@ class Layouts(unittest.TestCase):
                     for x in range(16):
                         location = model.filtered_location(0, position[1] + y + 32, (position[0] + x + 32) // 4)
                         self.assertEqual(banks[location][(position[0] + x + 32) % 4], expected[y][x])
+
+
+class GrantBound(unittest.TestCase):
+
+    def test_lane_order_starves(self):
+        for lanes in (3, 4, 5):
+            found = grant_bound.runs(lanes, grant_bound.lane_order)
+            self.assertEqual(found, [0] + [None] * (lanes - 1))
+            self.assertEqual(grant_bound.stated("A0", lanes, found), [])
+
+    def test_oldest_first(self):
+        # every lane, lane 0 too, can lose the bank once to each other lane
+        self.assertEqual(grant_bound.runs(3, grant_bound.oldest_first), [2, 2, 2])
+        self.assertEqual(grant_bound.runs(4, grant_bound.oldest_first), [3, 3, 3, 3])
+        self.assertEqual(grant_bound.runs(5, grant_bound.oldest_first), [3, 4, 5, 6, None])
+        for lanes in (3, 4, 5):
+            found = grant_bound.runs(lanes, grant_bound.oldest_first)
+            self.assertEqual(grant_bound.stated("B0", lanes, found), [])
+
+    def test_age_limit_two_fails(self):
+        found = grant_bound.runs(4, grant_bound.oldest_first, grant_bound.limit_two)
+        self.assertEqual(found, [2, 3, 4, None])
+        self.assertNotEqual(grant_bound.stated("B0", 4, found), [])
 
 
 if __name__ == "__main__":
