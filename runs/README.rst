@@ -118,3 +118,25 @@ says sign-off. Overflow is that of the global route.
      - 0 router violations, 0 deck markers outside the stock rules
      - 17,949 standard cells, 48.5% of the L
      - first_pass.rst
+   * - chains reordered after the tree (slack and electrical only)
+     - 00ef392
+     - 3
+     - GDS, sign-off slack and electrical checks
+     - +20.6 at sign-off (SS)
+     - 0
+     - +9.6 at sign-off (FF)
+     - 0
+     - not read (routing check stopped)
+     - 17,865 cells and taps, 47.9% of the L; 8,276 hold buffers
+     - closure.rst
+   * - B0 ECO 1 on the layout of 00ef392
+     - 63c40ba, working tree
+     - 3
+     - ECO 1 routed, flow's extraction
+     - +2.4 (flow, SS); grant loop +39.0
+     - 0
+     - +10.2 (flow, FF)
+     - 0
+     - not read
+     - 70 cells added
+     - closure.rst
