@@ -316,3 +316,108 @@ check-selftest: $(PLACE_DIR)/placed.def
 	    --report $(BUILD)/check_selftest/check_floorplan.txt; then \
 	  echo "check_floorplan passed a turned macro"; exit 1; fi
 	grep '^FAIL macro orientation' $(BUILD)/check_selftest/check_floorplan.txt
+
+# Revision B0: two functional ECOs on A0's final database. A0's RTL and scripts stay as they are; the
+# RTL, model and bench changes are patches in eco/, applied to copies of the sources.
+B0_DIR := $(BUILD)/b0
+B0_COPY := rtl model tests tb design.json constraints
+ECO_SCRIPTS := $(addprefix $(FLOW_DIR)/,corners.tcl constraints.tcl grant_loop.tcl eco_lib.tcl)
+
+# Sources up to each ECO: src1 with ECO 1's RTL, src2 with both ECOs and B0's model and bench
+$(B0_DIR)/src1.key: eco/1_grant.patch FORCE
+	$(call content_key,$(shell find $(B0_COPY) -type f | sort) $<,src1)
+
+$(B0_DIR)/src1/rtl/files.f: $(B0_DIR)/src1.key
+	rm -rf $(B0_DIR)/src1 && mkdir -p $(B0_DIR)/src1
+	cp -r $(B0_COPY) $(B0_DIR)/src1/
+	cd $(B0_DIR)/src1 && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/eco/1_grant.patch
+
+$(B0_DIR)/src2.key: $(B0_DIR)/src1.key eco/2_tie.patch eco/3_verification.patch FORCE
+	$(call content_key,$(B0_DIR)/src1.key eco/2_tie.patch eco/3_verification.patch,src2)
+
+$(B0_DIR)/src2/rtl/files.f: $(B0_DIR)/src2.key $(B0_DIR)/src1/rtl/files.f
+	rm -rf $(B0_DIR)/src2 && cp -r $(B0_DIR)/src1 $(B0_DIR)/src2
+	cd $(B0_DIR)/src2 && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/eco/2_tie.patch
+	cd $(B0_DIR)/src2 && patch -p1 --quiet --no-backup-if-mismatch < $(CURDIR)/eco/3_verification.patch
+
+# Synthesis of each patched RTL, for the equivalence checker's stages and as sign-off's netlist of B0
+$(B0_DIR)/synth%/synth.v: $(B0_DIR)/src%/rtl/files.f tools/synth.tcl $(FUNC_SDC)
+	mkdir -p $(@D)
+	sed -e 's/#.*//' -e '/^ *$$/d' -e 's|^|$(abspath $(B0_DIR))/src$*/|' $< > $(@D)/files.txt
+	cd $(@D) && $(SYNTHESIZE) . files.txt $(CURDIR)/$(FUNC_SDC) > synth.log 2>&1 || { tail -20 synth.log; exit 1; }
+
+# ECO 1 from A0's final database, ECO 2 from ECO 1's
+$(B0_DIR)/eco1/inputs.key: $(FINAL_DIR)/final.odb $(FLOW_DIR)/eco_b0_grant.tcl FORCE
+	$(call content_key,$(FINAL_DIR)/final.odb $(ECO_SCRIPTS) $(FLOW_DIR)/eco_b0_grant.tcl $(FUNC_SDC),$(TOOL_VERSIONS))
+
+$(B0_DIR)/eco1/eco1.odb: $(B0_DIR)/eco1/inputs.key
+	cd $(B0_DIR)/eco1 && BASE_DB=$(abspath $(FINAL_DIR))/final.odb SDC_FILE=$(CURDIR)/$(FUNC_SDC) STAGE_DIR=. \
+	  /usr/bin/time -f 'eco1: %e s wall, %M kB' $(LAYOUT) $(FLOW_DIR)/eco_b0_grant.tcl > eco1.log 2>&1 || { tail -20 eco1.log; exit 1; }
+	@grep -h '^eco1' $(B0_DIR)/eco1/eco1.log
+
+$(B0_DIR)/eco2/inputs.key: $(B0_DIR)/eco1/eco1.odb $(FLOW_DIR)/eco_b0_tie.tcl FORCE
+	$(call content_key,$(B0_DIR)/eco1/eco1.odb $(ECO_SCRIPTS) $(FLOW_DIR)/eco_b0_tie.tcl $(FUNC_SDC),$(TOOL_VERSIONS))
+
+$(B0_DIR)/eco2/eco2.odb: $(B0_DIR)/eco2/inputs.key
+	cd $(B0_DIR)/eco2 && BASE_DB=$(abspath $(B0_DIR))/eco1/eco1.odb SDC_FILE=$(CURDIR)/$(FUNC_SDC) STAGE_DIR=. \
+	  /usr/bin/time -f 'eco2: %e s wall, %M kB' $(LAYOUT) $(FLOW_DIR)/eco_b0_tie.tcl > eco2.log 2>&1 || { tail -20 eco2.log; exit 1; }
+	@grep -h '^eco2' $(B0_DIR)/eco2/eco2.log
+
+$(B0_DIR)/eco1/eco1.def $(B0_DIR)/eco1/eco1_functional.v $(B0_DIR)/eco1/scan_chains.txt: $(B0_DIR)/eco1/eco1.odb ;
+$(B0_DIR)/eco2/eco2.def $(B0_DIR)/eco2/eco2_functional.v $(B0_DIR)/eco2/scan_chains.txt: $(B0_DIR)/eco2/eco2.odb ;
+
+# Each ECO proved equal to its patched RTL in functional mode
+$(B0_DIR)/equiv1/equiv.pass: $(B0_DIR)/eco1/eco1_functional.v $(B0_DIR)/synth1/synth.v $(EQUIVALENCE)
+	@rm -f $@
+	/usr/bin/time -f 'equiv eco1: %e s wall, %M kB' $(EQUIVALENCE) $(B0_DIR)/equiv1 $(B0_DIR)/synth1/files.txt $< $(B0_DIR)/synth1/stages
+	@touch $@
+
+$(B0_DIR)/equiv2/equiv.pass: $(B0_DIR)/eco2/eco2_functional.v $(B0_DIR)/synth2/synth.v $(EQUIVALENCE)
+	@rm -f $@
+	/usr/bin/time -f 'equiv eco2: %e s wall, %M kB' $(EQUIVALENCE) $(B0_DIR)/equiv2 $(B0_DIR)/synth2/files.txt $< $(B0_DIR)/synth2/stages
+	@touch $@
+
+# B0's GDS and views from ECO 2's database, which is B0's final layout
+$(B0_DIR)/final/final.gds: $(B0_DIR)/eco2/eco2.def $(FLOW_DIR)/gds_merge.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) $(FLOW_DIR)/gds_merge.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	    $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+	  --gds $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
+	  --empty fakeram --out $@ > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	@cat $(@D)/gds.log
+
+b0-eco: $(B0_DIR)/eco2/eco2.odb
+b0-equiv: $(B0_DIR)/equiv1/equiv.pass $(B0_DIR)/equiv2/equiv.pass
+b0-final: $(B0_DIR)/final/final.gds
+B0_VIEWS_DIR := $(B0_DIR)/views
+B0_DB := $(abspath $(B0_DIR))/eco2/eco2.odb
+$(B0_VIEWS_DIR)/$(TOP).lef: $(B0_DIR)/eco2/eco2.odb $(FLOW_DIR)/views.tcl
+	mkdir -p $(B0_VIEWS_DIR)/work
+	cd $(B0_VIEWS_DIR)/work && VIEW=abstract VIEWS_DIR=.. FINAL_DB=$(B0_DB) STAGE_DIR=. \
+	  $(LAYOUT) $(FLOW_DIR)/views.tcl > abstract.log 2>&1 || { tail -20 abstract.log; exit 1; }
+
+$(B0_VIEWS_DIR)/$(TOP)_%.lib: $(B0_VIEWS_DIR)/$(TOP).lef $(FUNC_SDC)
+	cd $(B0_VIEWS_DIR)/work && VIEW=liberty CORNERS=$* VIEWS_DIR=.. FINAL_DB=$(B0_DB) STAGE_DIR=. \
+	  SDC_FILE=$(CURDIR)/$(FUNC_SDC) $(LAYOUT) $(FLOW_DIR)/views.tcl > liberty_$*.log 2>&1 || { tail -20 liberty_$*.log; exit 1; }
+
+$(B0_VIEWS_DIR)/$(TOP)_%.sdc: $(B0_VIEWS_DIR)/$(TOP).lef constraints/%.sdc
+	cd $(B0_VIEWS_DIR)/work && VIEW=sdc MODE=$* VIEWS_DIR=.. FINAL_DB=$(B0_DB) STAGE_DIR=. \
+	  SDC_FILE=$(CURDIR)/constraints/$*.sdc $(LAYOUT) $(FLOW_DIR)/views.tcl > sdc_$*.log 2>&1 || { tail -20 sdc_$*.log; exit 1; }
+
+$(B0_VIEWS_DIR)/$(TOP).gds: $(B0_DIR)/final/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+B0_VIEW_FILES := $(addprefix $(B0_VIEWS_DIR)/$(TOP),.gds .lef .v $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%.spef) $(VIEW_MODES:%=_%.sdc))
+b0-views: $(addprefix $(B0_VIEWS_DIR)/$(TOP),.gds .lef $(VIEW_CORNERS:%=_%.lib) $(VIEW_MODES:%=_%.sdc))
+	@for file in $(B0_VIEW_FILES); do test -s $$file || { echo "views: $$file missing or empty"; exit 1; }; done
+	@ls -l $(B0_VIEW_FILES)
+b0-scan-shift: $(B0_DIR)/eco2/eco2.odb
+	sh tools/scan_shift.sh $(B0_DIR)/eco2/eco2.v $(B0_DIR)/eco2/scan_chains.txt
+b0-check-final: $(B0_DIR)/eco2/eco2.def $(PLACE_DIR)/placed.def
+	python3 scripts/check_floorplan.py --def $< --placed-def $(PLACE_DIR)/placed.def --flow $(FLOW_DIR) --report $(B0_DIR)/check_floorplan.txt
+b0-eco-limit: $(B0_DIR)/eco2/eco2.odb
+	python3 scripts/check_eco_counts.py $(B0_DIR)/eco1/reports/eco1_counts.txt $(B0_DIR)/eco2/reports/eco2_counts.txt
+
+.PHONY: b0-eco b0-equiv b0-final b0-views b0-scan-shift b0-check-final b0-eco-limit
