@@ -420,4 +420,11 @@ b0-check-final: $(B0_DIR)/eco2/eco2.def $(PLACE_DIR)/placed.def
 b0-eco-limit: $(B0_DIR)/eco2/eco2.odb
 	python3 scripts/check_eco_counts.py $(B0_DIR)/eco1/reports/eco1_counts.txt $(B0_DIR)/eco2/reports/eco2_counts.txt
 
-.PHONY: b0-eco b0-equiv b0-final b0-views b0-scan-shift b0-check-final b0-eco-limit
+# The count check must fail on an ECO that touched 501 instances
+b0-eco-limit-selftest:
+	mkdir -p $(B0_DIR)/eco_limit_selftest
+	echo "eco9: 3 cells added, 0 removed, 400 moved, 101 resized, 5 nets routed again" > $(B0_DIR)/eco_limit_selftest/counts.txt
+	if python3 scripts/check_eco_counts.py $(B0_DIR)/eco_limit_selftest/counts.txt; then \
+	  echo "check_eco_counts passed 501 instances"; exit 1; fi
+
+.PHONY: b0-eco-limit-selftest b0-eco b0-equiv b0-final b0-views b0-scan-shift b0-check-final b0-eco-limit

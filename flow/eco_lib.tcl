@@ -94,7 +94,7 @@ proc trace_source {net} {
 proc value_net {flop} {
   set name [$flop getName]
   if {[dict exists $::value_nets $name]} { return [dict get $::value_nets $name] }
-  set net [gate INVx1_ASAP7_75t_R eco_value_[regsub -all {[^A-Za-z0-9]+} $name _] [list A [pin_net $flop QN]] $flop]
+  set net [gate INVx2_ASAP7_75t_R eco_value_[regsub -all {[^A-Za-z0-9]+} $name _] [list A [pin_net $flop QN]] $flop]
   dict set ::value_nets $name $net
   return $net
 }
