@@ -132,6 +132,45 @@ computing the age compare two gates deep gave, on the flow's extraction:
      - +10.2 ps
      - +10.2 ps
 
-The proof of ECO 1's netlist against A0's RTL with eco/1_grant.patch (``make build/flow/b0/equiv1/equiv.pass``)
-was started at the end of this session; its result is not recorded here. ECO 2 (flow/eco_b0_tie.tcl), B0's
-bench patch, B0's sign-off configuration and its runs are not written yet.
+With the scripts as committed (43e0389, whose shared value inverters are one size up), ``make
+build/flow/b0r/eco2/eco2.odb B0_DIR=build/flow/b0r`` on the same A0 database gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - cells added
+     - moved or resized
+     - nets routed again
+     - setup WNS at SS
+     - grant loop at SS
+     - hold WNS at FF
+   * - 1 (oldest refusal first)
+     - 70
+     - 0
+     - 100
+     - +2.4 ps
+     - +35.8 ps
+     - +10.2 ps
+   * - 2 (tie_distance_first)
+     - 38
+     - 0
+     - 84
+     - +2.4 ps
+     - +35.8 ps
+     - +10.2 ps
+
+The timing figures are the flow's own extraction, not sign-off's. ECO 2 moved 12 loads of the slots' held index
+onto the turned-back index; ECO 1's six ages joined chains 7 and 8, ECO 2's five bits chains 9, 12 and 15.
+scripts/check_eco_counts.py passed both ECOs and fails on a count of 501. The scan shift simulation
+(tools/scan_shift.sh on ECO 2's netlist with its traced chain record) passed every chain at the new lengths
+(chain 15: 306 cells).
+
+The proofs did not decide. The equivalence checker compared ECO 1's netlist with A0's RTL plus
+eco/1_grant.patch, and ECO 2's (the scratch run before the inverter resize) with both patches and the model
+patch, each with a 900 s budget, once with the stages of the patched RTL's own synthesis and once with A0's.
+Every run ended INCONCLUSIVE at the end of its budget, with 508 reference registers left without a partner and
+differences reported at registers outside the ECOs' logic (``u_seq.hold_cand``, ``u_fill_wr.beat_word``), which
+points at the register pairing rather than at the patch logic. The cause was not found, so neither ECO is
+proved. B0's bench patch, its sign-off configuration with a [frozen] table, its sign-off and its views are not
+done.
