@@ -367,8 +367,10 @@ age 0, so each other lane can take the bank from it at most once until the waiti
 therefore refused at most ``LANES`` - 1 times in a row, 2 at ``LANES`` = 3 and 3 at ``LANES`` = 4. The bound needs
 an age limit of at least ``LANES`` - 1: at ``LANES`` = 5 four lanes can take turns ahead of a fifth at age 3 for
 ever, so B0 is specified for 3 and 4 lanes only. model/grant_bound.py searches every sequence of requests at one
-bank and gives the longest run of refusals for each lane count. In A0 a read can be refused for as long as lower
-lanes keep reading its bank.
+bank and gives the longest run of refusals for each lane count. At one bank in A0 a read can be refused for as
+long as lower lanes keep reading it. In this array a lane's consecutive words rotate over three banks, so lower
+lanes rarely hold one bank for long: on the vertical case of the testbench (long vertical offsets) and the
+workload case, the longest run in A0 was 6 refusals (lane 2), against 2 in B0.
 
 Tie-break of equal costs
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -254,6 +254,19 @@ CASE_LIST["reset"] = dict(seed=606, configs=[RING_CONFIGS[0], RESET_VALUES, RING
 ])
 
 
+# Long vertical offsets. At ratios 252 and -244 the list 1 offsets of the long distances are fractional,
+# so three lanes at once filter list 1 from one set's three banks, in rows of five words. The offsets
+# (0, +16) and (0, -16) then run beside (+32, 0), and the reads of all three lanes meet on those banks.
+LONG_ONE = bi(252, phases=((0, 0), (0, 1)))
+LONG_TWO = bi(-244, phases=((0, 0), (0, 0)))
+
+CASE_LIST["vertical"] = dict(seed=808, configs=[WORKLOAD_CONFIG], cus=[
+    cu(16, 16, [LONG_ONE, LONG_ONE], index(0, 6, 2)),
+    cu(16, 16, [LONG_TWO, LONG_TWO], index(1, 7, 3)),
+    cu(16, 16, [LONG_ONE, LONG_ONE], index(1, 6, 3)),
+])
+
+
 # output
 
 def write_hex(folder, name, values, digits):

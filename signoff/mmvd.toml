@@ -36,13 +36,17 @@ model = ["rtl/macros/fakeram_256x64.v"]
 name = "fakeram7_128x64"
 model = ["rtl/macros/fakeram7_128x64.v"]
 
-# Probe run: the bench with checks bound into the bank arbiter and every clock gate. It stands apart
-# because the bench proper must not reach inside the design.
+# Probe runs: the bench with checks bound into the bank arbiter and every clock gate. They stand apart
+# because the bench proper must not reach inside the design. The second gives the longest run of read
+# refusals on the case of long vertical offsets.
 [[extra_bench]]
 top = "mmvd_tb"
 files = ["tb/mmvd_tb.sv", "tb/mmvd_probes.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=scan +case=mix +stall=30 +res_stall=30 +seed=13"]
+plusargs = [
+  "+test=scan +case=mix +stall=30 +res_stall=30 +seed=13",
+  "+test=stalls +case=vertical +res_stall=30 +seed=14",
+]
 
 # Scan
 [[inserted]]

@@ -1,4 +1,4 @@
-// Bank grant and clock gate checks, bound into the array for the bench's probe runs
+// Bank grant and clock gate checks, and the read refusal runs, bound into the array for the probe runs
 
 package mmvd_probe_pkg;
   int gates = 0;
@@ -7,6 +7,12 @@ package mmvd_probe_pkg;
   longint gate_checks = 0;
   longint grant_cycles = 0;
   longint refusals = 0;
+
+  // Longest run of refusals of one read request, and reads refused, by lane
+  localparam int MAX_LANES = 8;
+  int probe_lanes = 0;
+  int longest_refusal_run [MAX_LANES];
+  longint read_refusals [MAX_LANES];
 
   function automatic void fail(input string message);
     $display("[%0t] CHECK FAILED (probe): %s", $realtime, message);
@@ -50,6 +56,12 @@ module mmvd_grant_check #(
   logic [LANES-1:0][2:0]  wr_bank_refused;
   logic [LANES-1:0][7:0]  wr_addr_refused;
   logic [LANES-1:0][63:0] wr_data_refused;
+  int                     refusal_run [LANES];
+
+  initial begin
+    probe_lanes = LANES;
+    for (int l = 0; l < LANES; l++) refusal_run[l] = 0;
+  end
 
   // The first request ahead of a lane's read or write on the same bank: 0 none, 1 the fill,
   // 2 + k lane k's write, 2 + LANES + k lane k's read
@@ -120,12 +132,25 @@ module mmvd_grant_check #(
         end
       end
 
+      // Refusal runs. The check above holds a refused read to the same request in the next cycle,
+      // so a refusal that follows a refusal extends the run.
+      for (int l = 0; l < LANES; l++) begin
+        if (rd_valid[l] && !rd_grant[l]) begin
+          refusal_run[l] = rd_refused[l] ? refusal_run[l] + 1 : 1;
+          read_refusals[l] = read_refusals[l] + 1;
+          if (refusal_run[l] > longest_refusal_run[l]) longest_refusal_run[l] = refusal_run[l];
+        end else begin
+          refusal_run[l] = 0;
+        end
+      end
+
       rd_refused = rd_valid & ~rd_grant;
       wr_refused = wr_valid & ~wr_grant;
       refusals = refusals + $countones(rd_refused) + $countones(wr_refused);
     end else begin
       rd_refused = '0;
       wr_refused = '0;
+      for (int l = 0; l < LANES; l++) refusal_run[l] = 0;
     end
     rd_bank_refused = rd_bank;
     rd_addr_refused = rd_addr;
@@ -175,12 +200,16 @@ endmodule
 // runs only where the design keeps its hierarchy.
 module mmvd_probe_report (
   input logic clk,
-  input logic scan_en
+  input logic scan_en,
+  input int   results,
+  input int   cus
 );
   import mmvd_probe_pkg::*;
 
   bit started = 1'b0;
   int scan_cycles = 0;
+  bit case_done = 1'b0;
+  int longest = 0;
 
   always @(posedge clk) begin
     if (!started) begin
@@ -201,6 +230,18 @@ module mmvd_probe_report (
       $display("[%0t] scan_en high for %0d clk cycles: %0d gate checks so far", $realtime, scan_cycles, gate_checks);
       scan_cycles = 0;
     end
+
+    // Refusal runs, each time the bench's case has given all its results. They are printed here and
+    // not at the end of the simulation, because the bench's last line must be its verdict.
+    if (grant_checkers > 0 && cus > 0 && results == cus && !case_done) begin
+      longest = 0;
+      for (int l = 0; l < probe_lanes; l++) begin
+        $display("[%0t] lane %0d: longest refusal run %0d, %0d reads refused", $realtime, l, longest_refusal_run[l], read_refusals[l]);
+        if (longest_refusal_run[l] > longest) longest = longest_refusal_run[l];
+      end
+      $display("FIGURE longest_refusal_run %0d", longest);
+    end
+    case_done = cus > 0 && results == cus;
   end
 
   // Printed only on a failure, because the bench's last line must be its verdict
@@ -238,5 +279,7 @@ bind mmvd_clock_gate mmvd_wrapper_mark u_wrapper_mark ();
 
 bind mmvd_top mmvd_probe_report u_probe_report (
   .clk(clk),
-  .scan_en(scan_en)
+  .scan_en(scan_en),
+  .results(mmvd_tb.res_count),
+  .cus(mmvd_tb.num_cus)
 );
