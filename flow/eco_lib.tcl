@@ -103,16 +103,42 @@ proc complement_net {flop} { pin_net $flop QN }
 
 # The flip-flop within a radius of a cell whose clock arrives first at the slow corner. A new flip-flop
 # that launches into a tight path joins its leaf, since a later leaf costs the path its skew.
+# Where a flip-flop's clock comes from, through the tree's buffers and inverters: a clock gate's
+# output pin or a port
+proc clock_source {flop} {
+  set net [pin_net $flop CLK]
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} {
+      set bterms [$net getBTerms]
+      if {[llength $bterms] != 1} { error "eco: clock net [$net getName] has no driver" }
+      return "port [[lindex $bterms 0] getName]"
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+    set net [pin_net $inst A]
+  }
+}
+
+# The flip-flop within a radius whose clock arrives first, among those on the same clock source as near,
+# so that a new register never lands behind another register's clock gate
 proc early_neighbour {near radius_um} {
   set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
   lassign [[$near getBBox] xMin] x
   set y [[$near getBBox] yMin]
+  set source [clock_source $near]
   set best $near
   set best_arrival [get_property [sta::find_pin "[$near getName]/CLK"] arrival_max_rise]
   foreach inst [$::block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set box [$inst getBBox]
     if {abs([$box xMin] - $x) + abs([$box yMin] - $y) > $radius_um * $dbu} continue
+    if {[clock_source $inst] ne $source} continue
     set arrival [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]
     if {$arrival < $best_arrival} { set best $inst; set best_arrival $arrival }
   }
@@ -231,6 +257,11 @@ proc eco_finish {tag} {
     $tag [llength $::eco_new] $::eco_removed $moved $resized $rerouted]
   close $handle
   puts [string trim [read [open $::reports/${tag}_counts.txt]]]
+
+  # New cells by name, for the frozen check's exceptions and the layout picture
+  set handle [open $::reports/${tag}_new_cells.txt w]
+  foreach inst $::eco_new { puts $handle [$inst getName] }
+  close $handle
 }
 
 # Extracted timing at both corners after the change
