@@ -24,7 +24,7 @@ SYNTH_DIR := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
 
-.PHONY: all synth counts floorplan place cts global-route route eco final views scan-shift scan-shift-selftest check-final check-bumps equiv-final signoff reset-x picture check check-selftest equiv equiv-selftest early ci ci-function ci-flow tools-present clean FORCE
+.PHONY: all synth counts floorplan place cts global-route route eco final views scan-shift scan-shift-selftest check-final check-bumps equiv-final signoff signoff-a0 signoff-b0 reset-x picture check check-selftest equiv equiv-selftest early ci ci-function ci-b0 ci-flow tools-present clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture check
@@ -226,17 +226,26 @@ $(BUILD)/equiv_final/equiv.pass: $(FINAL_DIR)/final.odb $(EQUIVALENCE)
 
 equiv-final: $(BUILD)/equiv_final/equiv.pass
 
-# Sign-off: every result rebuilt to GDS, the project's own checks and the sign-off command's whole run.
-# Each check runs even where an earlier one failed; the target fails if any did.
+# Sign-off of both revisions: every result rebuilt to GDS, both ECOs, the views, the project's own checks
+# and the sign-off command's whole run. Each check runs even where an earlier one failed; the target fails
+# if any did. --record in SIGNOFF_ARGS renews runs/signoff.csv, which is then committed.
 OWN_CHECKS := check-final check-bumps scan-shift scan-shift-selftest reset-x equiv-final
+B0_OWN_CHECKS := b0-check-final b0-scan-shift b0-equiv b0-eco-limit b0-eco-limit-selftest
 SIGNOFF_WHOLE_JOBS ?= 4
-# --record renews runs/signoff.csv, which is then committed
 SIGNOFF_ARGS ?=
-signoff: views
+signoff: signoff-a0 signoff-b0
+
+signoff-a0: views
 	@failed=""; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	signoff run signoff/mmvd.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
-	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "A0 sign-off failed:$$failed"; exit 1; fi
+
+signoff-b0: b0-views $(B0_DIR)/design.json
+	@failed=""; \
+	for check in $(B0_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	signoff run signoff/mmvd_b0.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "B0 sign-off failed:$$failed"; exit 1; fi
 
 reset-x:
 	sh tools/reset_x_check.sh
@@ -246,10 +255,13 @@ $(PLACE_DIR)/placed.png: $(PLACE_DIR)/placed.def $(FLOW_DIR)/picture.tcl
 	cd $(PLACE_DIR) && QT_QPA_PLATFORM=offscreen DEF=placed.def PICTURE=placed.png PICTURE_RESOLUTION=0.25 \
 	  openroad -exit $(FLOW_DIR)/picture.tcl > picture.log 2>&1 || { tail -20 picture.log; exit 1; }
 
-# Picture of the final routed layout
-$(FINAL_DIR)/final.png: $(ECO_DIR)/eco.def $(FLOW_DIR)/picture.tcl
-	cd $(ECO_DIR) && QT_QPA_PLATFORM=offscreen DEF=eco.def PICTURE=$(abspath $(FINAL_DIR))/final.png PICTURE_RESOLUTION=0.5 \
-	  openroad -exit $(FLOW_DIR)/picture.tcl > picture.log 2>&1 || { tail -20 picture.log; exit 1; }
+# Picture of the final routed layout: macros framed, routing light
+PICTURE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+$(FINAL_DIR)/final.png: $(FINAL_DIR)/final.def scripts/layout_picture.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py --def $< --lef $(PICTURE_LEFS) --out $@ \
+	  > $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+	@tail -1 $(FINAL_DIR)/picture.log
 
 picture: $(PLACE_DIR)/placed.png $(FINAL_DIR)/final.png
 
@@ -298,12 +310,18 @@ ci-function:
 	signoff run signoff/mmvd.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(FUNCTION_DIR)
 	$(MAKE) reset-x
 
+# Revision B0's function at sign-off: its patched sources, the lock, its design description and every bench run
+B0_FUNCTION_DIR ?= build/so_b0_function
+ci-b0: $(B0_DIR)/design.json
+	cd $(B0_DIR)/src2 && python3 model/test_model.py
+	signoff run signoff/mmvd_b0.toml -j $(THREADS) --only lock,design,bench --out $(B0_FUNCTION_DIR)
+
 # Every tool of the flow is installed
 tools-present:
 	@for tool in $(TOOL_COMMANDS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
 # Continuous integration: the README's test command
-ci: ci-function ci-flow
+ci: ci-function ci-b0 ci-flow
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(EQUIV_DIR) $(BUILD)/early
@@ -321,7 +339,7 @@ check-selftest: $(PLACE_DIR)/placed.def
 # RTL, model and bench changes are patches in eco/, applied to copies of the sources.
 B0_DIR := $(BUILD)/b0
 B0_COPY := rtl model tests tb design.json constraints
-ECO_SCRIPTS := $(addprefix $(FLOW_DIR)/,corners.tcl constraints.tcl grant_loop.tcl eco_lib.tcl)
+B0_ECO_SCRIPTS := $(addprefix $(FLOW_DIR)/,corners.tcl constraints.tcl grant_loop.tcl eco_lib.tcl)
 
 # Sources up to each ECO: src1 with ECO 1's RTL, src2 with both ECOs and B0's model and bench
 $(B0_DIR)/src1.key: eco/1_grant.patch FORCE
@@ -348,7 +366,7 @@ $(B0_DIR)/synth%/synth.v: $(B0_DIR)/src%/rtl/files.f tools/synth.tcl $(FUNC_SDC)
 
 # ECO 1 from A0's final database, ECO 2 from ECO 1's
 $(B0_DIR)/eco1/inputs.key: $(FINAL_DIR)/final.odb $(FLOW_DIR)/eco_b0_grant.tcl FORCE
-	$(call content_key,$(FINAL_DIR)/final.odb $(ECO_SCRIPTS) $(FLOW_DIR)/eco_b0_grant.tcl $(FUNC_SDC),$(TOOL_VERSIONS))
+	$(call content_key,$(FINAL_DIR)/final.odb $(B0_ECO_SCRIPTS) $(FLOW_DIR)/eco_b0_grant.tcl $(FUNC_SDC),$(TOOL_VERSIONS))
 
 $(B0_DIR)/eco1/eco1.odb: $(B0_DIR)/eco1/inputs.key
 	cd $(B0_DIR)/eco1 && BASE_DB=$(abspath $(FINAL_DIR))/final.odb SDC_FILE=$(CURDIR)/$(FUNC_SDC) STAGE_DIR=. \
@@ -356,7 +374,7 @@ $(B0_DIR)/eco1/eco1.odb: $(B0_DIR)/eco1/inputs.key
 	@grep -h '^eco1' $(B0_DIR)/eco1/eco1.log
 
 $(B0_DIR)/eco2/inputs.key: $(B0_DIR)/eco1/eco1.odb $(FLOW_DIR)/eco_b0_tie.tcl FORCE
-	$(call content_key,$(B0_DIR)/eco1/eco1.odb $(ECO_SCRIPTS) $(FLOW_DIR)/eco_b0_tie.tcl $(FUNC_SDC),$(TOOL_VERSIONS))
+	$(call content_key,$(B0_DIR)/eco1/eco1.odb $(B0_ECO_SCRIPTS) $(FLOW_DIR)/eco_b0_tie.tcl $(FUNC_SDC),$(TOOL_VERSIONS))
 
 $(B0_DIR)/eco2/eco2.odb: $(B0_DIR)/eco2/inputs.key
 	cd $(B0_DIR)/eco2 && BASE_DB=$(abspath $(B0_DIR))/eco1/eco1.odb SDC_FILE=$(CURDIR)/$(FUNC_SDC) STAGE_DIR=. \
@@ -427,4 +445,18 @@ b0-eco-limit-selftest:
 	if python3 scripts/check_eco_counts.py $(B0_DIR)/eco_limit_selftest/counts.txt; then \
 	  echo "check_eco_counts passed 501 instances"; exit 1; fi
 
-.PHONY: b0-eco-limit-selftest b0-eco b0-equiv b0-final b0-views b0-scan-shift b0-check-final b0-eco-limit
+# B0's design description for sign-off from the root, with its sources in src2
+$(B0_DIR)/design.json: $(B0_DIR)/src2/rtl/files.f scripts/b0_design.py
+	python3 scripts/b0_design.py $(B0_DIR)/src2 $@
+
+# Picture of B0 with the ECOs' new cells marked
+$(B0_DIR)/final/final.png: $(B0_DIR)/eco2/eco2.def scripts/layout_picture.py
+	mkdir -p $(@D)
+	cat $(B0_DIR)/eco1/reports/eco1_new_cells.txt $(B0_DIR)/eco2/reports/eco2_new_cells.txt > $(@D)/eco_cells.txt
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py --def $< --lef $(PICTURE_LEFS) --mark $(@D)/eco_cells.txt \
+	  --out $@ > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+	@tail -1 $(@D)/picture.log
+
+b0-design: $(B0_DIR)/design.json
+b0-picture: $(B0_DIR)/final/final.png
+.PHONY: b0-eco-limit-selftest b0-eco b0-equiv b0-final b0-views b0-scan-shift b0-check-final b0-eco-limit b0-design b0-picture

@@ -1,0 +1,67 @@
+#!/usr/bin/env python3
+"""Write revision B0's design.json for sign-off from the root, with its sources in the patched copy."""
+
+import json
+import os
+import sys
+
+# Folders that make copies into the B0 source tree. Other paths (the plan, the Makefile) stay at the root.
+COPIED = ("rtl/", "model/", "tests/", "tb/", "constraints/")
+
+
+def main(arguments):
+    if len(arguments) != 2:
+        print("usage: b0_design.py SOURCE_DIR OUTPUT   (SOURCE_DIR relative to the project's root)", file=sys.stderr)
+        return 2
+    source, output = arguments
+    source = source.rstrip("/")
+    with open(os.path.join(source, "design.json")) as handle:
+        design = json.load(handle)
+
+    errors = []
+
+    def moved(path):
+        if path.startswith(COPIED):
+            path = source + "/" + path
+        if not os.path.exists(path):
+            errors.append("missing " + path)
+        return path
+
+    def moved_list(paths):
+        return [moved(path) for path in paths or []]
+
+    # Design sources
+    design["files"] = moved_list(design["files"])
+    design["inc"] = moved_list(design["inc"])
+    if design.get("verilog"):
+        design["verilog"] = moved_list(design["verilog"])
+    for key in ("spec", "model"):
+        if design.get(key):
+            design[key] = moved(design[key])
+    design["flow"]["config"] = moved(design["flow"]["config"])
+    design["flow"]["sdc"] = moved_list(design["flow"]["sdc"])
+
+    # Bench, which runs from the root and so needs the copy's cases named in every run
+    bench = design["bench"]
+    bench["files"] = moved_list(bench["files"])
+    bench["inc"] = moved_list(bench["inc"])
+    bench["data"] = moved_list(bench["data"])
+    case_root = "+case_root=%s/tests/cases" % source
+    if any("+case_root=" in run for run in bench["plusargs"]):
+        errors.append("a run of %s already names its case_root" % source)
+    bench["plusargs"] = ["%s %s" % (run, case_root) for run in bench["plusargs"]]
+
+    if errors:
+        for error in errors:
+            print("b0_design.py: " + error, file=sys.stderr)
+        return 1
+
+    os.makedirs(os.path.dirname(output) or ".", exist_ok=True)
+    with open(output, "w") as handle:
+        json.dump(design, handle, indent=2)
+        handle.write("\n")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
