@@ -2,6 +2,7 @@
 
 TOP := mmvd_top
 BUILD ?= build/flow
+B0_DIR := $(BUILD)/b0
 THREADS ?= 8
 TOOLS_DIR := $(CURDIR)/tools
 FLOW_DIR := $(CURDIR)/flow
@@ -337,7 +338,6 @@ check-selftest: $(PLACE_DIR)/placed.def
 
 # Revision B0: two functional ECOs on A0's final database. A0's RTL and scripts stay as they are; the
 # RTL, model and bench changes are patches in eco/, applied to copies of the sources.
-B0_DIR := $(BUILD)/b0
 B0_COPY := rtl model tests tb design.json constraints
 B0_ECO_SCRIPTS := $(addprefix $(FLOW_DIR)/,corners.tcl constraints.tcl grant_loop.tcl eco_lib.tcl)
 

@@ -490,11 +490,25 @@ ECO rules
 ~~~~~~~~~
 
 Each ECO is a script on the routed database (flow/eco_b0_grant.tcl, then flow/eco_b0_tie.tcl on the first one's
-result). New cells are placed in free sites beside the logic they join and new flip-flops join the nearest leaf
-of the existing clock tree and an existing scan chain: the ages, the core's copy of the new bit and its two slot
+result). New cells are placed in free sites beside the logic they join and new flip-flops join a nearby leaf
+of the existing clock tree that is fed from the same clock gate or port as the register they stand beside, and an
+existing scan chain: the ages, the core's copy of the new bit and its two slot
 bits a chain on ``clk``, and the chain bit and its holding register bit chain 15 on ``ring_clk``. Each
 ECO moves or resizes at most 500 existing instances, reroutes only the nets it touches and leaves the macros, pins,
 power grid and clock tree as routed. Each is proved equivalent to its patched RTL.
+
+Verification of B0
+~~~~~~~~~~~~~~~~~~
+
+B0's model and testbench changes are the third patch in eco/. The testbench checks every grant against the
+age order and asserts the bound of ``LANES`` - 1 refusals in a row, shifts the 147-bit ring in and reads it
+back, and runs the case 'tie' (equal costs at different distances and between the bases) with the bit set and
+clear against the model. Two directed cases stress the read order: 'vertical' (long vertical offsets, where
+three lanes read one set's banks together) and 'horizontal' (long rightward offsets whose list 1 spans start at
+words 7 to 10). The read order shows at the ports only in the cycles at which results leave, so the stall-free
+workload run also compares each result's cycle with tests/cases/workload/cycles.txt. That file is a record of
+B0's own RTL, not a figure derived from this plan: it catches a change of the grant order, and any intended
+change of timing must record it again.
 
 RTL freeze
 ----------
