@@ -4,6 +4,12 @@ Integration notes
 The array is delivered as one hard block, ``mmvd_top``, for each of the eight encoder cores. This page lists what
 the core around it must provide and what it can rely on. The ports and their behaviour are in doc/interface.rst.
 
+Two revisions are built. A0 is the layout built from the RTL. B0 is A0's routed layout with two functional ECOs
+(reads at a bank by refusal age, and the distance-first tie-break behind ring bit 146). The two have the same
+outline, pins, macros, power grid and clock tree, so a core can take either without a change of floorplan. B0
+differs at the ports only in the ring's length and in the order of results in time; the rules are in the
+interface's section Revision B0.
+
 Outline and pins
 ----------------
 
@@ -90,10 +96,19 @@ Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 14 on ``c
 ``ring_clk``. ``scan_en`` high shifts every scan flip-flop and opens every clock gate. In functional mode
 ``scan_en`` must be held low.
 
+Register ring
+-------------
+
+The ring is 146 bits in A0 and 147 in B0. B0's new bit 146, ``tie_distance_first``, sits at the ``ring_sdi`` end
+of the chain, so every A0 field keeps its place and a ring write for B0 shifts one more bit first. Its reset value
+is 0, which gives A0's tie-break. Software that writes 146 bits into B0 leaves every field one place off, so the
+ring length must follow the revision.
+
 Views
 -----
 
-``make views`` builds the hand-off views from the final layout into ``build/flow/views/``:
+``make views`` builds A0's hand-off views from its final layout into ``build/flow/views/``, and ``make b0-views``
+builds B0's from ECO 2's database into ``build/flow/b0/views/``. Both have the same files:
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +132,26 @@ Each timing model is written in a session that loads its corner alone, from the 
 their driving cells, so that no arc carries the input driver's delay. The kit has one set of extraction rules, so
 the three SPEF files hold the same parasitics. The SRAMs are empty cells in the GDS, because the kit ships no layout
 for them, and the chip's GDS must bring their layouts. The netlist leaves out filler cells.
+
+SRAM timing
+-----------
+
+The kit's SRAM views are typical only (clock to output 218 ps, setup and hold 50 ps), and they are used unchanged
+at SS and FF. The constraints give the macros a derate of 10% each way, twice that of the standard cells, in place
+of the slow and fast views. Every slack that involves an SRAM pin (the registered read data about 240 ps after the
+edge, and the address, data and enable inputs) is therefore measured on a typical model with a margin, not on a
+characterised corner. When the memory compiler's corner views are available, the block must be timed again with
+them before tape-out.
+
+What is not signed off
+----------------------
+
+The README's status table is the record: it gives each revision's sign-off summary line and the checks left open,
+each with its reason. The points below concern integration:
+
+* the SRAMs' layouts, timing at SS and FF, and power, for the reasons above;
+* the drop with the block shifted on the bump grid (only the placement described under Power was analysed);
+* timing in the chip's context: each model is checked against the block's own sign-off, and the chip must close
+  its paths to the block with the budgets above;
+* the RTL check of the sign-off command, which cannot read the RTL (the README's pending list); an equivalence
+  proof of each final netlist against its RTL stands in.
