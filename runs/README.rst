@@ -140,3 +140,25 @@ says sign-off. Overflow is that of the global route.
      - not read
      - 70 cells added
      - closure.rst
+   * - third whole sign-off (A0)
+     - 9fabd36
+     - 3
+     - GDS, whole sign-off from a clean checkout
+     - +20.6 at sign-off (SS)
+     - 0
+     - +9.6 at sign-off (FF)
+     - 0
+     - 0 router violations, 0 deck markers outside the stock rules
+     - 17,571 cell area, 47.9% of the L; 8,276 hold buffers
+     - third_pass.rst
+   * - B0 ECOs with the clock-source fix
+     - 20747db
+     - 3
+     - ECO 1 and ECO 2 routed, flow's extraction
+     - +2.4 (flow, SS); grant loop +38.5
+     - 0
+     - +10.2 (flow, FF)
+     - 0
+     - not read
+     - 108 cells added, 0 moved or resized
+     - b0.rst

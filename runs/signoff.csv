@@ -2,16 +2,16 @@ name,figure,value
 mmvd,bench_bi16_cycles,6259
 mmvd,bench_lanes,3
 mmvd,bi16_lane_cycles,18777
-mmvd,cell_area_um2,17949.1
+mmvd,cell_area_um2,17571.1
 mmvd,core_area_um2,84358.7
 mmvd,die_area_um2,86897.7
 mmvd,excepted_endpoints,604
 mmvd,exceptions,18
-mmvd,hold_slack_ns,0.004505
+mmvd,hold_slack_ns,0.009609
 mmvd,max_delays_ns,0.84
 mmvd,period_ns,0.8417
-mmvd,power_mw,110.665
-mmvd,setup_slack_ns,0.024083
+mmvd,power_mw,110.988
+mmvd,setup_slack_ns,0.020558
 mmvd,synth_cells,79381
 mmvd,timed_endpoints,115324
-mmvd,wire_length_um,825746
+mmvd,wire_length_um,895978
