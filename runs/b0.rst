@@ -116,3 +116,65 @@ Weaknesses found and left:
 * started from random register values in a two-state simulator, the RTL stops at time 0 on the assertion at
   rtl/mmvd_satd.sv:228. The sign-off's runs start from zeros and the four-state reset check passes, so this was
   not followed further.
+
+B0's whole sign-off
+-------------------
+
+``make signoff-b0 SIGNOFF_ARGS=--record`` on a clean clone of commit 20747db with an empty HOME: 1 h 52 min (6,741 s)
+wall, at most 18.7 GB. It rebuilt A0 (the final DEF is A0's of 9fabd36 byte for byte), ran both ECOs, built B0's
+GDS and views, ran B0's own checks and the whole run of signoff/mmvd_b0.toml.
+
+::
+
+    SIGNOFF FAIL mmvd_b0 (not signed off): 27 passed; failed: rtl; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Every check passed but the RTL check, which stops at the same reader faults as A0's
+(``build/flow/b0/src2/rtl/mmvd_ring.sv:9: ERROR: syntax error, unexpected TOK_IMPORT``). That commit had no
+pending row for B0, so the miss counted as a failure. The row ``mmvd_b0:rtl`` was added in aaee32e, after which
+``signoff run signoff/mmvd_b0.toml --only rtl`` reads OPEN. Every own check passed: check_floorplan, the scan shift
+at the new chain lengths (16 chains, longest 1,852 cells), both proofs (32 s each), the ECO count check and its
+self-test on 501 instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A0 (9fabd36)
+     - B0 (20747db)
+   * - setup at SS, TT, FF (func)
+     - +20.6, +136.8, +192.7 ps
+     - +21.2, +135.2, +193.1 ps
+   * - hold at SS, TT, FF (both modes)
+     - +25.1, +15.3, +9.6 ps
+     - +25.1, +15.3, +9.6 ps
+   * - port skew at FF, clock-pin slew at TT
+     - 20.2 ps, 38.8 ps
+     - 20.2 ps, 38.8 ps
+   * - frozen: ports, pins, pin order, outline, placement, clock tree
+     - not applicable
+     - 0 changes each (11 new flip-flops excepted on the tree)
+   * - cells added, removed, moved, resized; nets routed again
+     -
+     - 108, 0, 0, 0; 208
+   * - placed cells, cell area
+     - 96,625, 17,571 um2
+     - 96,733, 17,586 um2
+   * - static drop VDD, VSS
+     - 1.20%, 1.79%
+     - 1.20%, 1.79%
+   * - power, workload at TT
+     - 111.0 mW
+     - 111.1 mW
+   * - bi16 cycles, times LANES
+     - 6,259, 18,777
+     - 6,311, 18,933 (at most 24,000)
+   * - lines, branches
+     - 99.5%, 98.9%
+     - 99.7%, 99.2%
+   * - mutants, all and control
+     - 26 of 30, 17 of 20
+     - 28 of 30, 17 of 20 (27 of 30 by the design's own bench alone)
+
+B0's own goals held both ECOs together to 500 moved and 500 resized instances (0 and 0); the count check held each
+ECO alone. Survivors 5 (a lane's pair-out ready), 22 (an original bank's address bit 1), 95, 105 and 108 (control)
+remain. runs/signoff.csv got B0's rows from this run.

@@ -15,3 +15,19 @@ mmvd,setup_slack_ns,0.020558
 mmvd,synth_cells,79381
 mmvd,timed_endpoints,115324
 mmvd,wire_length_um,895978
+mmvd_b0,bench_bi16_cycles,6311
+mmvd_b0,bench_lanes,3
+mmvd_b0,bi16_lane_cycles,18933
+mmvd_b0,cell_area_um2,17585.7
+mmvd_b0,core_area_um2,84358.7
+mmvd_b0,die_area_um2,86897.7
+mmvd_b0,excepted_endpoints,608
+mmvd_b0,exceptions,18
+mmvd_b0,hold_slack_ns,0.009609
+mmvd_b0,max_delays_ns,0.84
+mmvd_b0,period_ns,0.8417
+mmvd_b0,power_mw,111.085
+mmvd_b0,setup_slack_ns,0.021179
+mmvd_b0,synth_cells,79112
+mmvd_b0,timed_endpoints,115368
+mmvd_b0,wire_length_um,898714
