@@ -28,13 +28,13 @@ Each revision comes with its GDS, LEF, netlist, Liberty at SS, TT and FF, SPEF a
 Sign-off
 --------
 
-Neither revision is signed off. In each whole run every check passed but the RTL check. B0's run counted that
-check as a failure, because its commit had no pending row for it yet (added in aaee32e). The whole runs end:
+Neither revision is signed off. In each whole run every check passed but the RTL check, which stands in the
+pending list. The whole runs end:
 
 ::
 
     A0, commit 9fabd36: SIGNOFF OPEN mmvd (not signed off): 26 passed; open: rtl; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-    B0, commit 20747db: SIGNOFF FAIL mmvd_b0 (not signed off): 27 passed; failed: rtl; not applicable: lock, antenna, rebuilt, levels, faults, record
+    B0, commit e169014: SIGNOFF OPEN mmvd_b0 (not signed off): 28 passed; open: rtl; not applicable: lock, antenna, rebuilt, levels, faults
 
 The pending rows are:
 

@@ -173,3 +173,14 @@ says sign-off. Overflow is that of the global route.
      - 0 router violations, 0 deck markers outside the stock rules
      - 17,586 cell area, 47.94% of the L; 108 cells added, 0 moved or resized
      - b0.rst
+   * - second whole sign-off of B0
+     - e169014
+     - 3
+     - GDS, both ECOs, whole sign-off from a clean checkout
+     - +21.2 at sign-off (SS)
+     - 0
+     - +9.6 at sign-off (FF)
+     - 0
+     - 0 router violations, 0 deck markers outside the stock rules
+     - the same as the first run; SIGNOFF OPEN (rtl)
+     - b0.rst

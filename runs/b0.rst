@@ -178,3 +178,18 @@ self-test on 501 instances.
 B0's own goals held both ECOs together to 500 moved and 500 resized instances (0 and 0); the count check held each
 ECO alone. Survivors 5 (a lane's pair-out ready), 22 (an original bank's address bit 1), 95, 105 and 108 (control)
 remain. runs/signoff.csv got B0's rows from this run.
+
+Second whole run of B0
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-b0 SIGNOFF_WHOLE_JOBS=6`` on a clean clone of commit e169014 (with the pending row and B0's rows in
+runs/signoff.csv), empty HOME: 1 h 17 min (4,631 s), at most 18.7 GB. A0's final DEF and ECO 2's DEF were byte for
+byte those of the first run (md5 b7c226cc... and 2249bf35...), the proofs took 28 and 32 s, and every own check
+passed again.
+
+::
+
+    SIGNOFF OPEN mmvd_b0 (not signed off): 28 passed; open: rtl; not applicable: lock, antenna, rebuilt, levels, faults
+
+The record check compared 18 figures with runs/signoff.csv and passed; every figure of the table above came out
+the same.
