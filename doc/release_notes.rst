@@ -4,7 +4,7 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 of mmvd holds two revisions of the block on ASAP7 at 1.188 GHz, built by ``make signoff`` from a clean
+Release 1.0 of mmvd is commit 6c8f313 (tag v1.0). It holds two revisions of the block on ASAP7 at 1.188 GHz, built by ``make signoff`` from a clean
 checkout. Both have the same L-shaped outline (323.136 x 268.920 um, 86,898 um2), pins, 20 SRAM macros, power grid
 and clock tree.
 
