@@ -25,7 +25,7 @@ SYNTH_DIR := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
 
-.PHONY: all synth counts floorplan place cts global-route route eco final views scan-shift scan-shift-selftest check-final check-bumps equiv-final signoff signoff-a0 signoff-b0 reset-x picture check check-selftest equiv equiv-selftest early ci ci-function ci-b0 ci-flow tools-present clean FORCE
+.PHONY: equiv-release-1.0 all synth counts floorplan place cts global-route route eco final views scan-shift scan-shift-selftest check-final check-bumps equiv-final signoff signoff-a0 signoff-b0 reset-x picture check check-selftest equiv equiv-selftest early ci ci-function ci-b0 ci-flow tools-present clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture check
@@ -227,10 +227,33 @@ $(BUILD)/equiv_final/equiv.pass: $(FINAL_DIR)/final.odb $(EQUIVALENCE)
 
 equiv-final: $(BUILD)/equiv_final/equiv.pass
 
+# Release 1.0's RTL against the final netlist of this RTL. The stores written under per-entry clock gates
+# became packed arrays, which renames their registers; renamed back, the final netlist is proved equal to
+# release 1.0's RTL with that release's own synthesis stages as hints.
+RELEASE_1_0 := 6c8f313
+RECODE_DIR := $(BUILD)/recode
+$(RECODE_DIR)/rtl/files.f:
+	rm -rf $(RECODE_DIR) && mkdir -p $(RECODE_DIR)
+	git archive $(RELEASE_1_0) rtl | tar -x -C $(RECODE_DIR)
+
+$(RECODE_DIR)/synth/synth.v: $(RECODE_DIR)/rtl/files.f tools/synth.tcl $(FUNC_SDC)
+	mkdir -p $(@D)
+	sed -e 's/#.*//' -e '/^ *$$/d' -e 's|^|$(abspath $(RECODE_DIR))/|' $< > $(@D)/files.txt
+	cd $(@D) && $(SYNTHESIZE) . files.txt $(CURDIR)/$(FUNC_SDC) > synth.log 2>&1 || { tail -20 synth.log; exit 1; }
+
+$(RECODE_DIR)/equiv.pass: $(FINAL_DIR)/final.odb $(RECODE_DIR)/synth/synth.v scripts/register_names.py $(EQUIVALENCE)
+	@rm -f $@
+	python3 scripts/register_names.py $(FINAL_DIR)/final_functional.v $(RECODE_DIR)/final_renamed.v
+	/usr/bin/time -f 'equiv release 1.0: %e s wall, %M kB' $(EQUIVALENCE) $(RECODE_DIR)/equiv $(RECODE_DIR)/synth/files.txt \
+	  $(RECODE_DIR)/final_renamed.v $(RECODE_DIR)/synth/stages
+	@touch $@
+
+equiv-release-1.0: $(RECODE_DIR)/equiv.pass
+
 # Sign-off of both revisions: every result rebuilt to GDS, both ECOs, the views, the project's own checks
 # and the sign-off command's whole run. Each check runs even where an earlier one failed; the target fails
 # if any did. --record in SIGNOFF_ARGS renews runs/signoff.csv, which is then committed.
-OWN_CHECKS := check-final check-bumps scan-shift scan-shift-selftest reset-x equiv-final
+OWN_CHECKS := check-final check-bumps scan-shift scan-shift-selftest reset-x equiv-final equiv-release-1.0
 B0_OWN_CHECKS := b0-check-final b0-scan-shift b0-equiv b0-eco-limit b0-eco-limit-selftest
 SIGNOFF_WHOLE_JOBS ?= 4
 SIGNOFF_ARGS ?=

@@ -76,8 +76,8 @@ module mmvd_hfilt (
   logic [3:0] select;
   word_t sum_word [4];
   word_t carry_word [4];
-  logic [SUM_BITS-1:LOW_BITS] sum_q [4];
-  logic [SUM_BITS-1:LOW_BITS] carry_q [4];
+  logic [SUM_BITS-LOW_BITS-1:0] sum_q [4];
+  logic [SUM_BITS-LOW_BITS-1:0] carry_q [4];
   logic low_carry_q [4];
   logic [59:0] result_n;
 

@@ -172,7 +172,9 @@ module mmvd_lane
   // ---------------------------------------------------------------------------------------------
   // Job queue: the head job produces output, the newest job is walked
 
-  job_t job_entry [2];
+  // Each entry below has a clock gate of its own. The per-entry stores are packed arrays, so that
+  // no reader takes them for one memory written under several clocks.
+  job_t [1:0] job_entry;
   logic job_head;
   logic job_tail;
   logic job_accept;
@@ -501,8 +503,8 @@ module mmvd_lane
   // Input buffer: tags are written after the grant, data on return, in the same slot order. The
   // slot pointers are one-hot and the empty flag is a register, which keeps the read short.
 
-  logic [63:0] buffer_data [CREDITS];
-  word_tag_t buffer_tag [CREDITS];
+  logic [CREDITS-1:0][63:0] buffer_data;
+  word_tag_t [CREDITS-1:0] buffer_tag;
   logic [CREDITS-1:0] tag_write;
   logic [CREDITS-1:0] data_write;
   logic [CREDITS-1:0] buffer_read;
@@ -644,8 +646,8 @@ module mmvd_lane
 
   logic out_done;
   logic pq_space;
-  logic [39:0] pq_pred [2];
-  logic [1:0] pq_group [2];
+  logic [1:0][39:0] pq_pred;
+  logic [1:0][1:0] pq_group;
   logic [1:0] pq_end;
   logic [1:0] pq_last;
   logic [1:0] pq_count_q;
@@ -903,7 +905,7 @@ module mmvd_lane
   // Row buffers: held copy rows and pair rows in turn, a pair secondary's output row, or a base
   // tile's write queue (row 0, one entry a group)
 
-  logic [255:0] row_buffer_n [2];
+  logic [1:0][255:0] row_buffer_n;
   logic [63:0] group_bus;
   logic [63:0] held_group;
   logic [1:0] out_group;

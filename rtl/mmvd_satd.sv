@@ -77,7 +77,8 @@ module mmvd_satd
     logic [7:0] valid;
     logic [7:0] valid_next;
     logic [7:0] advance;
-    logic [159:0] rows [8];
+    // packed, since each row has its own clock gate
+    logic [7:0][159:0] rows;
     logic [5:0] index;
     logic cu;
     logic w16;
