@@ -78,9 +78,17 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   set request_n [gate AO331x2_ASAP7_75t_SL eco1_request_n_$lane [list \
     A1 [lindex $first 0] A2 [lindex $first 1] A3 [lindex $first 2] \
     B1 [lindex $second 0] B2 [lindex $second 1] B3 [lindex $second 2] C $valid_n($lane)] $valid($lane)]
-  foreach iterm $old_loads($lane) {
+  foreach load $old_loads($lane) {
+    lassign $load iterm inverted
+    set target $request_n
+    if {$inverted} {
+      if {![info exists request($lane)]} {
+        set request($lane) [gate INVx2_ASAP7_75t_SL eco1_request_$lane [list A $request_n] $valid($lane)]
+      }
+      set target $request($lane)
+    }
     $iterm disconnect
-    $iterm connect $request_n
+    $iterm connect $target
   }
 }
 

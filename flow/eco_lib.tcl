@@ -195,14 +195,36 @@ proc scan_insert {after flop} {
 }
 
 # Load pins of a net that are not scan inputs
-proc functional_loads {net} {
+proc functional_loads {net {inverted 0}} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
-    if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} continue
-    lappend loads $iterm
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} continue
+    # A buffer or inverter that also leads to a scan input stays on the net, so that the chain keeps the
+    # register's value; its logic loads are listed in its place, with their polarity.
+    if {[regexp {^((CK)?INV|BUF|HB)} $master] && [leads_to_scan [pin_net $inst Y]]} {
+      set flip [expr {[regexp {^(CK)?INV} $master] ? !$inverted : $inverted}]
+      set loads [concat $loads [functional_loads [pin_net $inst Y] $flip]]
+      continue
+    }
+    lappend loads [list $iterm $inverted]
   }
   return $loads
+}
+
+# Whether a net reaches a scan input through buffers and inverters alone
+proc leads_to_scan {net {depth 0}} {
+  if {$depth > 24} { error "eco: no end within 24 buffers of [$net getName]" }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} { return 1 }
+    if {[regexp {^((CK)?INV|BUF|HB)} $master] && [leads_to_scan [pin_net $inst Y] [expr {$depth + 1}]]} { return 1 }
+  }
+  return 0
 }
 
 # Legalization of the new cells alone, the touched nets routed again, filler, and the counts
