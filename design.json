@@ -66,11 +66,11 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +case=workload +lanes=3",
+      "+test=workload +case=workload +lanes=3 +timing",
       "+test=mix +case=mix",
       "+test=mix +case=range",
       "+test=stalls +case=mix +stall=30 +runahead +seed=3",
-      "+test=stalls +case=ring +stall=25 +res_stall=40 +seed=4",
+      "+test=stalls +case=horizontal +stall=25 +res_stall=40 +seed=4",
       "+test=ring +case=ring +seed=5",
       "+test=reset_core +case=reset +seed=6",
       "+test=reset_ring +case=reset +seed=7",

@@ -309,7 +309,10 @@ Two lanes on one bank. Each bank takes one access a cycle. Fill writes go first 
 no lane reads), then lanes' writes to the filtered banks in lane order, then lanes' reads in lane order. A refused
 request is presented again in the next cycle. Results do not depend on this order, since every offset's cost
 comes from the same samples whatever the timing, and ties are resolved by index (by the rule of revision B0's
-``tie_distance_first`` where that bit is set).
+``tie_distance_first`` where that bit is set). The cycle at which each result leaves does depend on the order,
+and it is not specified. We found no evaluated CU that avoids such meetings: with the lanes free, a candidate's
+base tiles start on all three lanes, two of them read the same list's three banks, and their rows of four and five
+words bring them onto one bank within the first rows.
 
 A filtered-bank write and read in one cycle. They conflict like any two accesses, and the write goes first. The
 schedule never lets it happen for one candidate's data: a candidate's copies start only after its base tiles are

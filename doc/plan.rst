@@ -503,12 +503,14 @@ Verification of B0
 B0's model and testbench changes are the third patch in eco/. The testbench checks every grant against the
 age order and asserts the bound of ``LANES`` - 1 refusals in a row, shifts the 147-bit ring in and reads it
 back, and runs the case 'tie' (equal costs at different distances and between the bases) with the bit set and
-clear against the model. Two directed cases stress the read order: 'vertical' (long vertical offsets, where
-three lanes read one set's banks together) and 'horizontal' (long rightward offsets whose list 1 spans start at
-words 7 to 10). The read order shows at the ports only in the cycles at which results leave, so the stall-free
-workload run also compares each result's cycle with tests/cases/workload/cycles.txt. That file is a record of
-B0's own RTL, not a figure derived from this plan: it catches a change of the grant order, and any intended
-change of timing must record it again.
+clear against the model. Two directed cases stress the read order, in A0's testbench as well: 'vertical' (long
+vertical offsets, where three lanes read one set's banks together) and 'horizontal' (long rightward offsets whose
+list 1 spans start at words 7 to 10). The read order shows at the ports only in the cycles at which results leave,
+so the stall-free workload run of each revision also compares each result's cycle with
+tests/cases/workload/cycles.txt, and the patch replaces A0's figures there with B0's. The file is a record of each
+revision's own RTL, not a figure derived from this plan, because no evaluated CU is free of bank meetings
+(Interface of mmvd, Requests that meet). It catches a change of the grant order, and any intended change of
+timing must record it again.
 
 RTL freeze
 ----------

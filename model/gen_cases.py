@@ -267,6 +267,20 @@ CASE_LIST["vertical"] = dict(seed=808, configs=[WORKLOAD_CONFIG], cus=[
 ])
 
 
+# Long horizontal offsets. At these ratios the list 1 offsets of distances 6 and 7 to the right are
+# fractional and 12 to 29 samples long, so list 1 is filtered from a span that starts at word 7, 8, 9
+# or 10 of the horizontal arm's rows. Each CU is won by such an offset.
+STILL = ((0, 0), (0, 0))
+
+CASE_LIST["horizontal"] = dict(seed=909, configs=[WORKLOAD_CONFIG], cus=[
+    cu(16, 16, [bi(200, phases=STILL), bi(200, phases=STILL)], index(0, 6, 0)),
+    cu(16, 16, [bi(150, phases=STILL), bi(150, phases=STILL)], index(1, 7, 0)),
+    cu(16, 16, [bi(190, phases=STILL), bi(100, phases=STILL)], index(0, 7, 0)),
+    cu(16, 16, [bi(110, phases=STILL), bi(235, phases=STILL)], index(1, 7, 0)),
+    cu(16, 16, [bi(100), bi(220)], index(1, 6, 0)),
+])
+
+
 # output
 
 def write_hex(folder, name, values, digits):

@@ -140,3 +140,94 @@ Verilator, and the probe run passed in the team's simulator too. Survivors 5, 18
 
 The command counts a second bench's catches only outside a release. The design's own bench alone still
 catches 25 of 30 (83.3%), so a release run misses the bar.
+
+Result cycles and the horizontal case in A0's bench
+---------------------------------------------------
+
+Survivor 11 moves only the cycles at which results leave, so only a check to the cycle at the ports can see it.
+We first looked for a case whose result cycles could be derived from the specification, which needs a CU in
+which no two requests ever meet on a bank. We found no evaluated CU that can be built that way. With the lanes free, a
+candidate's base tiles start on all three lanes, two of them read one list's three banks, and their rows of four
+and five words bring them onto one bank within the first rows. A counter of meetings bound into the arbiter (kept out of
+the project) saw them in every CU shape we tried, in A0 and in B0, from the first cycle of the base tiles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - one CU, phases 0
+     - meetings in A0 (read and read, write and write)
+     - first seen
+   * - 8x8, list 0 only for both candidates
+     - 606 (546, 60)
+     - cycle 1498
+   * - 8x8, both bi-predicted
+     - 262 (238, 24)
+     - cycle 1498, lanes 0 and 2 reading bank 2
+   * - 16x16, both bi-predicted
+     - 455 (416, 39)
+     - cycle 1498
+   * - 16x16, candidate 0 on list 0, candidate 1 on list 1
+     - 700 (623, 77)
+     - cycle 1498
+
+Only refused CUs meet nothing, and they run no lane, so they cannot show the mutant. A0's bench therefore takes
+B0's check instead: ``+timing`` on the stall-free workload run holds each result's cycle, counted from the edge
+that takes descriptor 0, to tests/cases/workload/cycles.txt, a record of A0's own RTL. The third patch replaces
+those figures with B0's, since the two grant orders give different cycles (CU 0 at 0x1921 in A0 and 0x18a5 in B0).
+
+The bench also takes the case 'horizontal' from B0. A0's model and generator write it byte for byte as B0's
+patch did. Its run replaces the stall run of the ring case, as in B0, with the same stall settings. The ring case
+keeps its own run, and the bench stays at twelve runs, the command's limit. A0's run list is now B0's but for the
+second run, where B0 runs the tie case.
+
+With bit 3 of lane 2's write target inverted in lane 0's read-against-write compare (a hand-edited copy of the
+RTL, run in the team's simulator):
+
+.. code-block:: text
+
+   result cycles from descriptor 0 (hex): 1905 30f4 4695 5d86 744b 8cd2 a2a7 bad0
+   [43979.344 ns] CHECK FAILED (workload, case workload): 8 of 8 results left at other cycles than tests/cases/workload/cycles.txt records
+
+Inverted in lane 1's compare the results leave earlier still (CU 0 at 0x18d2) and the run fails the same way. In
+lane 2's own compare the copy gives the recorded cycles. A copy with mutant 28 (lane 2's word 7, which B0's bench
+missed before it had 'horizontal') fails the 'horizontal' run on CU 0's cost.
+
+``signoff run signoff/mmvd.toml -j 4 --only lock,design,bench,coverage,mutants`` on the working tree of 7853ce4
+with these changes: bench 16 of 16, coverage PASS, mutants PASS in 296 s. B0's sources from the new patch, with
+``--only lock,design,bench,mutants``: bench 16 of 16, mutants PASS in 217 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A0 before (third whole sign-off)
+     - A0 now
+     - B0 now
+   * - caught, all modules
+     - 26 of 30 (25 by the design's own bench)
+     - 27 of 30 (26 by the design's own bench)
+     - 28 of 30 (27 by the design's own bench)
+   * - caught, control logic
+     - 17 of 20 (17 by the design's own bench)
+     - 17 of 20 (17 by the design's own bench)
+     - 17 of 20 (17 by the design's own bench)
+   * - survivors
+     - 5, 11, 18, 22, 95, 104, 107
+     - 5, 18, 22, 95, 104, 107
+     - 5, 22, 95, 105, 108
+   * - lines, branches by the design's own bench
+     - 99.5%, 98.9%
+     - 99.7%, 99.2%
+     - not run
+   * - bench runs, seconds in all (as the command notes them)
+     - 47
+     - 41
+     - 40
+
+Mutant 11 is caught by the workload run with ``+timing``, and mutant 28 (lane 2's word 7) now first by the
+'horizontal' run. Mutant 4 is still caught only by the probe bench. The 'horizontal' run took 0.7 s where the
+ring case's stall run took 1.2 s in the third whole sign-off, and the command still notes 41 s against its 40 s
+(the machine was shared, so the times compare only roughly).
+
+The record is not a figure of the specification. It guards the grant order, and any intended change of timing
+must record it again. Survivors 5, 18, 22, 95, 104 and 107 keep the readings above.

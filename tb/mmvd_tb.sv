@@ -83,6 +83,7 @@ module mmvd_tb;
   bit xmode = 1'b0;
   bit desc_hold_start = 1'b0;
   bit runahead = 1'b0;
+  bit timing = 1'b0;
 
   // Case vectors
   int num_cus = 0;
@@ -213,6 +214,7 @@ module mmvd_tb;
   int stall_left [3];
   int taken [3];
   realtime desc_time [MAX_CUS];
+  longint desc_cycle [MAX_CUS];
   int res_count = 0;
   int results_total = 0;
   realtime res_time [MAX_CUS];
@@ -281,7 +283,10 @@ module mmvd_tb;
   endtask
 
   task automatic beat_moved(input int s);
-    if (s == DESC) desc_time[ptr[s]] = clk_last_rise;
+    if (s == DESC) begin
+      desc_time[ptr[s]] = clk_last_rise;
+      desc_cycle[ptr[s]] = cyc;
+    end
     taken[s] = taken[s] + 1;
     ptr[s] = ptr[s] + 1;
     valid_q[s] = 1'b0;
@@ -955,6 +960,36 @@ module mmvd_tb;
     if (a < 0) fail($sformatf("case %s has no two configurations that give different results for CUs 0 and 1", case_name));
   endtask
 
+  // Result cycles against the case's record of them. The bank grant order is seen at the ports only
+  // in the cycles at which results leave, so a stall-free run holds them to the cycle, counted from
+  // the edge that takes descriptor 0. cycles.txt keeps the figures that this task prints, in hex,
+  // from a run of the revision's own RTL.
+  task automatic check_cycles();
+    string name;
+    string seen;
+    logic [31:0] want [MAX_CUS];
+    int wrong;
+    seen = "";
+    for (int m = 0; m < num_cus; m++) seen = {seen, $sformatf(" %0h", res_cycle[m] - desc_cycle[0])};
+    $display("result cycles from descriptor 0 (hex):%s", seen);
+    if (!timing) return;
+    if (stall_pct != 0 || res_stall_pct != 0) fail("+timing needs a run with no stalls");
+    name = {case_dir, "/cycles.txt"};
+    if (!file_exists(name)) fail({"missing ", name});
+    for (int m = 0; m < MAX_CUS; m++) want[m] = '1;
+    $readmemh(name, want);
+    wrong = 0;
+    for (int m = 0; m < num_cus; m++) begin
+      if (want[m] === '1 || $isunknown(want[m])) fail($sformatf("%s: cycle count of CU %0d missing", name, m));
+      if (res_cycle[m] - desc_cycle[0] != longint'(want[m])) begin
+        $display("CU %0d: result taken %0d cycles after descriptor 0, expected %0d", m, res_cycle[m] - desc_cycle[0], want[m]);
+        wrong = wrong + 1;
+      end
+    end
+    if (wrong > 0) fail($sformatf("%0d of %0d results left at other cycles than %s records", wrong, num_cus, name));
+    $display("%0d result cycles as recorded", num_cus);
+  endtask
+
   // Tests
 
   task automatic test_stream();
@@ -988,6 +1023,7 @@ module mmvd_tb;
     end
     finish_case();
     if (figures && bi16_pairs > 0) $display("FIGURE bi16_cycles %0d", bi16_max);
+    if (figures || timing) check_cycles();
     if (test_name == "workload") begin
       if (bi16_pairs == 0) fail("the workload has no two consecutive bi-predicted 16x16 CUs");
       $display("FIGURE lanes %0d", lanes);
@@ -1346,6 +1382,7 @@ module mmvd_tb;
     xmode = (test_name == "xcheck");
     if ($test$plusargs("quiet")) quiet = 1'b1;
     if ($test$plusargs("runahead")) runahead = 1'b1;
+    if ($test$plusargs("timing")) timing = 1'b1;
     void'($urandom(seed));
     $timeformat(-9, 3, " ns", 12);
 
