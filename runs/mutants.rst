@@ -231,3 +231,35 @@ ring case's stall run took 1.2 s in the third whole sign-off, and the command st
 
 The record is not a figure of the specification. It guards the grant order, and any intended change of timing
 must record it again. Survivors 5, 18, 22, 95, 104 and 107 keep the readings above.
+
+After the RTL recode
+--------------------
+
+The recode for the RTL check (runs/rtl_check.rst) moved the draw. The mutants are drawn from the sign-off's own
+reading of the RTL, which now holds registers where it held memories, and the added comments shift line numbers.
+Most sites are the same; 18 and 22 are now set aside by the command's rule ("Each changes only a RAM's idle
+pins, unused reads or order of words, or scan mode"), 30 and 104 are proved equivalent, and each is replaced by
+a new draw. ``signoff run signoff/mmvd.toml -j 4 --only lock,design,bench,coverage,mutants`` on the tree of
+b9d170c (the recode and the bench above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A0 before the recode (7853ce4 with the bench above)
+     - A0 after the recode (b9d170c)
+   * - caught, all modules
+     - 27 of 30 (26 by the design's own bench)
+     - 29 of 30 (28 by the design's own bench, 93.3%)
+   * - caught, control logic
+     - 17 of 20 (17 by the design's own bench)
+     - 18 of 20 (18 by the design's own bench, 90.0%)
+   * - survivors
+     - 5, 18, 22, 95, 104, 107
+     - 5, 95, 107
+   * - set aside or equivalent, and drawn again
+     -
+     - 18, 22 (set aside), 30, 104 (equivalent)
+
+Mutant 4 is still caught only by the probe bench. The recode was chosen for the RTL check alone; the draw's move is
+a side effect.
