@@ -1,10 +1,53 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is the same two revisions as release 1.0, built again from RTL that the sign-off command's RTL check
+can read. Its design, scripts and tests are those of commit 8ba5884; the commits after it add the run records and
+these notes.
+
+* The stores that have a clock gate for each entry (six in each lane, and the rows of each SATD context) are
+  packed arrays, and the filters' carry-save registers count their bits from 0. The hardware is unchanged: the
+  synthesized netlist with these registers renamed back equals release 1.0's, and the final netlist, renamed
+  back, is proved equal to release 1.0's RTL (``make equiv-release-1.0``).
+* The new register names moved the placement, so A0's layout and both ECOs were built again. Setup at SS is
+  +11.5 ps (release 1.0: +20.6), hold at FF +5.7 ps (+9.6), with 7,895 hold buffers (8,276).
+* ECO 1's script leaves a buffer or inverter that leads to a scan input on the request register, which the new
+  layout needed. It adds 72 cells (70 before), ECO 2 38, none moved or resized.
+* A0's testbench checks result cycles on the stall-free workload run against a record of A0's RTL, as B0's did,
+  and runs the case 'horizontal'.
+* Both RTL rows of the pending list are gone. The list is empty.
+
+The whole runs end:
+
+::
+
+    A0, commit 8ba5884: SIGNOFF PASS mmvd: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    B0, commit 8ba5884: SIGNOFF PASS mmvd_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The release bars, run on each revision after the record (``signoff run --release``), end:
+
+::
+
+    A0: SIGNOFF PASS mmvd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    B0: SIGNOFF PASS mmvd_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Known limits of release 1.1
+---------------------------
+
+* The SRAMs are timed on the kit's typical views with a 10% derate, and the GDS holds empty cells for them.
+* The block holds about 79,000 logic cells at three lanes, against the estimate of 50,000 in the statement of
+  work.
+* Each revision's testbench checks result cycles against a record of its own RTL, since we found no evaluated CU
+  free of bank meetings from which a count could be derived. An age's reset value cannot be seen at the ports.
+* B0 is specified for three and four lanes only.
+
 Release 1.0
 -----------
 
-Release 1.0 of mmvd is commit 6c8f313 (tag v1.0). It holds two revisions of the block on ASAP7 at 1.188 GHz, built by ``make signoff`` from a clean
+Release 1.0 of mmvd is commit 6c8f313. It holds two revisions of the block on ASAP7 at 1.188 GHz, built by ``make signoff`` from a clean
 checkout. Both have the same L-shaped outline (323.136 x 268.920 um, 86,898 um2), pins, 20 SRAM macros, power grid
 and clock tree.
 
@@ -25,8 +68,8 @@ and clock tree.
 Each revision comes with its GDS, LEF, netlist, Liberty at SS, TT and FF, SPEF and the SDC of both modes
 (``make views``, ``make b0-views``; doc/integration.rst).
 
-Sign-off
---------
+Sign-off of release 1.0
+-----------------------
 
 Neither revision is signed off. In each whole run every check passed but the RTL check, which stands in the
 pending list. The whole runs end:
@@ -52,8 +95,8 @@ The pending rows are:
      - tool: the same readers stop at the same places in B0's patched RTL. ``make b0-equiv`` proves each ECO's
        netlist equal to its patched RTL instead.
 
-Known limits
-------------
+Known limits of release 1.0
+---------------------------
 
 * The SRAMs are timed on the kit's typical views with a 10% derate, and the GDS holds empty cells for them.
 * The block holds about 79,000 logic cells at three lanes, against the estimate of 50,000 in the statement of

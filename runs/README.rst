@@ -184,3 +184,47 @@ says sign-off. Overflow is that of the global route.
      - 0 router violations, 0 deck markers outside the stock rules
      - the same as the first run; SIGNOFF OPEN (rtl)
      - b0.rst
+   * - RTL recode for the RTL check, A0 and both ECOs rebuilt
+     - f32c29f, 15cef7c
+     - 3
+     - GDS, both ECOs, flow's extraction; sign-off's RTL check alone
+     - +10.7 (flow, SS); B0 +8.5
+     - 0
+     - +8.7 (flow, FF)
+     - 0
+     - not read
+     - 110 cells added by the ECOs, 0 moved or resized; rtl check passes on both
+     - rtl_check.rst
+   * - whole sign-off of release 1.1, A0
+     - 8ba5884
+     - 3
+     - GDS, both ECOs, whole sign-off from a clean checkout
+     - +11.5 at sign-off (SS)
+     - 0
+     - +5.7 at sign-off (FF)
+     - 0
+     - 0 router violations, 0 deck markers outside the stock rules
+     - 17,535 cell area, 47.86% of the L; 7,895 hold buffers; SIGNOFF PASS
+     - release_1_1.rst
+   * - whole sign-off of release 1.1, B0 (its own invocation after running out of memory beside A0)
+     - 8ba5884
+     - 3
+     - GDS, both ECOs, whole sign-off from a clean checkout
+     - +11.5 at sign-off (SS)
+     - 0
+     - +5.7 at sign-off (FF)
+     - 0
+     - 0 router violations, 0 deck markers outside the stock rules
+     - 17,550 cell area, 47.88% of the L; 110 cells added, 0 moved or resized; SIGNOFF PASS
+     - release_1_1.rst
+   * - release bars of release 1.1, A0 and B0
+     - 8ba5884
+     - 3
+     - ``signoff run --release`` on the built clone
+     - as the whole runs
+     - 0
+     - as the whole runs
+     - 0
+     - as the whole runs
+     - own bench 29 of 30 mutants in each; record check 18 of 18
+     - release_1_1.rst
