@@ -19,3 +19,6 @@ TOOL_COMMANDS := $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) eqcheck poppy
 
 # Clock tree limits of the layout tool: skew bound and clock slew aim at the slow corner, in ps
 LAYOUT_CTS_ARGS := -max_skew 30 -max_slew 60 -max_sink_slew 60
+
+# Hold repair of the layout tool: no padding beyond the margin at ends that already meet it
+LAYOUT_HOLD_ARGS := -hold_missed_only
