@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/corners.tcl
 read_db $::env(PLACED_DB)
 source $::env(FLOW_DIR)/constraints.tcl
 source $::env(FLOW_DIR)/grant_loop.tcl
+source $::env(FLOW_DIR)/hold_repair.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 set reports $::env(STAGE_DIR)/reports
@@ -67,15 +68,19 @@ proc clock_root {net} {
   [lindex [$net getBTerms] 0] getName
 }
 set core_leaves [lmap leaf $leaves { expr {[clock_root [lindex $leaf 0]] eq "clk" ? $leaf : [continue]} }]
-# Each gate joins two levels above its nearest leaf, which makes up for part of the delay of the gate
-# and its buffer, so that less of the SRAMs' 50 ps of hold is met by buffers.
+# Each gate joins four levels above its nearest leaf, so that the SRAM's clock arrives before the
+# registers that write it. The SRAMs ask 50 ps of hold at every pin. Hung two levels above the leaf,
+# their clocks came 5 to 30 ps after the mean at the fast corner, and hold repair put 3,189 cells on
+# their pins (release 1.1, 2,903 of them on the write data). Four levels up they come about 35 ps
+# before the mean. Writes into the SRAMs lose that much setup and keep over 200 ps at the slow corner
+# (reads gain it), and hold repair put 327 cells on their pins (runs/release_1_2.rst).
 proc parent_net {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return [[[$iterm getInst] findITerm A] getNet] }
   }
   return $net
 }
-set sram_levels 2
+set sram_levels 4
 foreach gate $sram_gates {
   lassign [center $gate] x y
   set best ""
@@ -141,6 +146,7 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/scan_reorder.tcl
 estimate_parasitics -placement
+ports_at_signoff_reference
 report_clock_skew -digits 1 > $reports/skew_tree.txt
 report_worst_slack -max -digits 1 > $reports/slack_tree.txt
 report_worst_slack -min -digits 1 >> $reports/slack_tree.txt
@@ -154,7 +160,7 @@ repair_design
 grant_loop_tighten
 repair_timing -setup -setup_margin $setup_margin
 grant_loop_release
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

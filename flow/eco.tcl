@@ -5,6 +5,7 @@ read_db $::env(ROUTED_DB)
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/constraints.tcl
 source $::env(FLOW_DIR)/grant_loop.tcl
+source $::env(FLOW_DIR)/hold_repair.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
@@ -29,18 +30,13 @@ set handle [open $reports/eco.txt w]
 puts $handle [format "routed: setup WNS %.1f ps (slow), hold WNS %.1f ps (fast), %.1f ps (slow), grant loop %.1f ps" \
   $setup_before [worst_slack -min -corner fast] [worst_slack -min -corner slow] $loop_before]
 
-# Input hold is judged 25 ps harder here than the constraints say. The inputs' delays count from the
-# register nearest the mean clock arrival, which sign-off picks with one corner loaded and this
-# session with two. At the fast corner sign-off's pick arrived about 20 ps before ours, and one input
-# missed hold by 0.5 ps there while this stage read +9.4 ps.
-set core_inputs [get_ports {desc_valid desc_data* fill_valid fill_data* org_valid org_data* res_ready}]
-for {set chain 0} {$chain < 15} {incr chain} { lappend core_inputs [get_ports "scan_in\[$chain\]"] }
-proc input_hold {offset} {
-  set_input_delay -min $offset {*}[at_mean_arrival clk] $::core_inputs
-}
-input_hold -25.0
+# Port delays count from sign-off's reference register at each corner
+ports_at_signoff_reference
 set hold_before [worst_slack -min -corner fast]
-puts $handle [format "routed, inputs 25 ps harder: hold WNS %.1f ps (fast)" $hold_before]
+set setup_before [worst_slack -max -corner slow]
+set loop_before [get_property [find_timing_paths -path_delay max -corner slow -from [grant_loop_requests]] slack]
+puts $handle [format "routed, ports at sign-off's reference: setup WNS %.1f ps (slow), hold WNS %.1f ps (fast), %.1f ps (slow)" \
+  $setup_before $hold_before [worst_slack -min -corner slow]]
 
 if {$setup_before < $setup_aim || $hold_before < $hold_aim || [worst_slack -min -corner slow] < $hold_aim ||
     $loop_before < $grant_loop_reserve} {
@@ -56,9 +52,8 @@ if {$setup_before < $setup_aim || $hold_before < $hold_aim || [worst_slack -min 
   grant_loop_tighten
   repair_timing -setup -setup_margin $setup_aim
   grant_loop_release
-  repair_timing -hold -hold_margin [expr {$hold_aim + 2.0}]
+  repair_hold [expr {$hold_aim + 2.0}]
   set_case_analysis 0 [get_ports scan_en]
-  input_hold 0.0
   detailed_placement
   check_placement -verbose
 
@@ -87,7 +82,6 @@ if {$setup_before < $setup_aim || $hold_before < $hold_aim || [worst_slack -min 
     [expr {[llength [$block getInsts]] - $cells_before}] $touched]
   extract $::env(STAGE_DIR)/eco.spef
 } else {
-  input_hold 0.0
   puts $handle "repair: none needed"
   file copy -force $::env(STAGE_DIR)/routed.spef $::env(STAGE_DIR)/eco.spef
 }

@@ -5,6 +5,7 @@ read_db $::env(CTS_DB)
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/constraints.tcl
 source $::env(FLOW_DIR)/grant_loop.tcl
+source $::env(FLOW_DIR)/hold_repair.tcl
 set_propagated_clock [all_clocks]
 # M1 is left to the cells' pins.
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -14,6 +15,7 @@ file mkdir $reports
 
 global_route -allow_congestion -verbose -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
+ports_at_signoff_reference
 report_worst_slack -max -digits 1 > $reports/slack_before_repair.txt
 report_worst_slack -min -digits 1 >> $reports/slack_before_repair.txt
 
@@ -24,7 +26,7 @@ grant_loop_tighten
 repair_timing -setup -setup_margin 5
 grant_loop_release
 # With a margin of 5 ps, sign-off's extraction left one scan input 0.7 ps short of hold at the fast corner.
-repair_timing -hold -hold_margin 10
+repair_hold 10
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion -verbose
