@@ -25,7 +25,7 @@ SYNTH_DIR := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
 
-.PHONY: equiv-release-1.0 all synth counts floorplan place cts global-route route eco final views scan-shift scan-shift-selftest check-final check-bumps equiv-final signoff signoff-a0 signoff-b0 reset-x picture check check-selftest equiv equiv-selftest early ci ci-function ci-b0 ci-flow tools-present clean FORCE
+.PHONY: hold-classes equiv-release-1.0 all synth counts floorplan place cts global-route route eco final views scan-shift scan-shift-selftest check-final check-bumps equiv-final signoff signoff-a0 signoff-b0 reset-x picture check check-selftest equiv equiv-selftest early ci ci-function ci-b0 ci-flow tools-present clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture check
@@ -273,6 +273,18 @@ signoff-b0: b0-views $(B0_DIR)/design.json
 
 reset-x:
 	sh tools/reset_x_check.sh
+
+# Hold-repair cells of the final layout by the class of hold paths that they serve, timed at the fast
+# corner on the parasitics of a sign-off run, with their share of its workload power
+HOLD_SIGNOFF ?= build/signoff/mmvd
+hold-classes: $(FINAL_DIR)/final.odb $(FLOW_DIR)/hold_classes.tcl scripts/hold_classes.py
+	@test -f $(HOLD_SIGNOFF)/parasitics/FF.spef -a -f $(HOLD_SIGNOFF)/power/instances.tsv -a -f $(HOLD_SIGNOFF)/report.json || \
+	  { echo "hold-classes: no sign-off run in $(HOLD_SIGNOFF)"; exit 1; }
+	cd $(FINAL_DIR) && CORNER=fast DB=final.odb SPEF=$(abspath $(HOLD_SIGNOFF))/parasitics/FF.spef SDC_FILE=$(CURDIR)/$(FUNC_SDC) \
+	  STAGE_DIR=. OUT=hold_classes.tsv $(LAYOUT) $(FLOW_DIR)/hold_classes.tcl > hold_classes.log 2>&1 || { tail -20 hold_classes.log; exit 1; }
+	python3 scripts/hold_classes.py $(FINAL_DIR)/hold_classes.tsv --power $(HOLD_SIGNOFF)/power/instances.tsv \
+	  --total-mw $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(HOLD_SIGNOFF)/report.json) \
+	  | tee $(FINAL_DIR)/hold_classes.txt
 
 # Picture of the placed layout
 $(PLACE_DIR)/placed.png: $(PLACE_DIR)/placed.def $(FLOW_DIR)/picture.tcl
