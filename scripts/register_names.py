@@ -11,15 +11,15 @@ filters' carry-save words now count from bit 0. The renamed netlist can then be 
 import re
 import sys
 
-# name: (scope pattern, element width, lowest bit of the old range)
+# name: (scope pattern, element width)
 ARRAYS = {
-    "job_entry": (r"g_lane\[\d+\]\.u_lane\.", 51, 0),
-    "buffer_data": (r"g_lane\[\d+\]\.u_lane\.", 64, 0),
-    "buffer_tag": (r"g_lane\[\d+\]\.u_lane\.", 7, 0),
-    "pq_pred": (r"g_lane\[\d+\]\.u_lane\.", 40, 0),
-    "pq_group": (r"g_lane\[\d+\]\.u_lane\.", 2, 0),
-    "row_buffer_n": (r"g_lane\[\d+\]\.u_lane\.", 256, 0),
-    "rows": (r"u_satd\.g_ctx\[\d+\]\.", 160, 0),
+    "job_entry": (r"g_lane\[\d+\]\.u_lane\.", 51),
+    "buffer_data": (r"g_lane\[\d+\]\.u_lane\.", 64),
+    "buffer_tag": (r"g_lane\[\d+\]\.u_lane\.", 7),
+    "pq_pred": (r"g_lane\[\d+\]\.u_lane\.", 40),
+    "pq_group": (r"g_lane\[\d+\]\.u_lane\.", 2),
+    "row_buffer_n": (r"g_lane\[\d+\]\.u_lane\.", 256),
+    "rows": (r"u_satd\.g_ctx\[\d+\]\.", 160),
 }
 FILTER_LOW_BITS = {"u_hfilt": 2, "u_vfilt": 6}
 
@@ -37,7 +37,7 @@ def main():
         counts[name] = counts.get(name, 0) + 1
         return f"{match.group(1)}{name}[{bit // width}][{bit % width}]"
 
-    for name, (scope, _, _) in ARRAYS.items():
+    for name, (scope, _) in ARRAYS.items():
         pattern = re.compile(r"(\\" + scope + r")(" + name + r")\[(\d+)\](?!\[)")
         text = pattern.sub(packed, text)
 
