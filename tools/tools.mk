@@ -22,3 +22,6 @@ LAYOUT_CTS_ARGS := -max_skew 30 -max_slew 60 -max_sink_slew 60
 
 # Hold repair of the layout tool: no padding beyond the margin at ends that already meet it
 LAYOUT_HOLD_ARGS := -hold_missed_only
+
+# Setup repair of the layout tool after the tree: changes to the cells of failing paths alone
+LAYOUT_SETUP_ARGS := -few_cells
