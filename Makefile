@@ -9,7 +9,8 @@ FLOW_DIR := $(CURDIR)/flow
 FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 HOLD_ARGS := $(LAYOUT_HOLD_ARGS)
-export FLOW_HOME FLOW_DIR THREADS HOLD_ARGS
+SETUP_ARGS := $(LAYOUT_SETUP_ARGS)
+export FLOW_HOME FLOW_DIR THREADS HOLD_ARGS SETUP_ARGS
 
 # Sources: rtl/files.f, else design.json
 RTL_FILES ?= $(shell sed -e 's/\#.*//' rtl/files.f 2>/dev/null || \
@@ -89,9 +90,9 @@ place: $(PLACE_DIR)/placed.odb
 
 # Clock trees, then repair at the slow and fast corners
 CTS_DIR := $(BUILD)/cts
-CTS_SCRIPTS := $(addprefix $(FLOW_DIR)/,corners.tcl checks.tcl constraints.tcl grant_loop.tcl hold_repair.tcl cts.tcl scan_reorder.tcl stage_reports.tcl)
+CTS_SCRIPTS := $(addprefix $(FLOW_DIR)/,corners.tcl checks.tcl constraints.tcl grant_loop.tcl repair.tcl cts.tcl scan_reorder.tcl stage_reports.tcl)
 $(CTS_DIR)/inputs.key: $(PLACE_DIR)/placed.odb FORCE
-	$(call content_key,$(PLACE_DIR)/placed.odb $(CTS_SCRIPTS) $(FUNC_SDC),$(LAYOUT_CTS_ARGS) $(LAYOUT_HOLD_ARGS) $(TOOL_VERSIONS))
+	$(call content_key,$(PLACE_DIR)/placed.odb $(CTS_SCRIPTS) $(FUNC_SDC),$(LAYOUT_CTS_ARGS) $(LAYOUT_HOLD_ARGS) $(LAYOUT_SETUP_ARGS) $(TOOL_VERSIONS))
 
 $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.key
 	cd $(CTS_DIR) && PLACED_DB=$(abspath $(PLACE_DIR))/placed.odb SDC_FILE=$(CURDIR)/$(FUNC_SDC) STAGE_DIR=. CTS_ARGS="$(LAYOUT_CTS_ARGS)" \
@@ -104,9 +105,9 @@ cts: $(CTS_DIR)/cts.odb
 
 # Global route of the signals on M2 to M7, with timing on its parasitics
 ROUTE_DIR := $(BUILD)/route
-ROUTE_SCRIPTS := $(addprefix $(FLOW_DIR)/,corners.tcl checks.tcl constraints.tcl grant_loop.tcl hold_repair.tcl route.tcl stage_reports.tcl)
+ROUTE_SCRIPTS := $(addprefix $(FLOW_DIR)/,corners.tcl checks.tcl constraints.tcl grant_loop.tcl repair.tcl route.tcl stage_reports.tcl)
 $(ROUTE_DIR)/inputs.key: $(CTS_DIR)/cts.odb FORCE
-	$(call content_key,$(CTS_DIR)/cts.odb $(ROUTE_SCRIPTS) $(FUNC_SDC),$(LAYOUT_HOLD_ARGS) $(TOOL_VERSIONS))
+	$(call content_key,$(CTS_DIR)/cts.odb $(ROUTE_SCRIPTS) $(FUNC_SDC),$(LAYOUT_HOLD_ARGS) $(LAYOUT_SETUP_ARGS) $(TOOL_VERSIONS))
 
 $(ROUTE_DIR)/global_route.odb: $(ROUTE_DIR)/inputs.key
 	cd $(ROUTE_DIR) && CTS_DB=$(abspath $(CTS_DIR))/cts.odb SDC_FILE=$(CURDIR)/$(FUNC_SDC) STAGE_DIR=. \
@@ -133,9 +134,9 @@ route: $(ROUTE_DIR)/routed.odb
 
 # ECO on the routed database, on extracted parasitics
 ECO_DIR := $(BUILD)/eco
-ECO_SCRIPTS := $(addprefix $(FLOW_DIR)/,corners.tcl checks.tcl constraints.tcl grant_loop.tcl hold_repair.tcl eco.tcl stage_reports.tcl)
+ECO_SCRIPTS := $(addprefix $(FLOW_DIR)/,corners.tcl checks.tcl constraints.tcl grant_loop.tcl repair.tcl eco.tcl stage_reports.tcl)
 $(ECO_DIR)/inputs.key: $(ROUTE_DIR)/routed.odb FORCE
-	$(call content_key,$(ROUTE_DIR)/routed.odb $(ECO_SCRIPTS) $(FUNC_SDC),$(LAYOUT_HOLD_ARGS) $(TOOL_VERSIONS))
+	$(call content_key,$(ROUTE_DIR)/routed.odb $(ECO_SCRIPTS) $(FUNC_SDC),$(LAYOUT_HOLD_ARGS) $(LAYOUT_SETUP_ARGS) $(TOOL_VERSIONS))
 
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.key
 	cd $(ECO_DIR) && ROUTED_DB=$(abspath $(ROUTE_DIR))/routed.odb SDC_FILE=$(CURDIR)/$(FUNC_SDC) STAGE_DIR=. \
@@ -374,7 +375,7 @@ check-selftest: $(PLACE_DIR)/placed.def
 # Revision B0: two functional ECOs on A0's final database. A0's RTL and scripts stay as they are; the
 # RTL, model and bench changes are patches in eco/, applied to copies of the sources.
 B0_COPY := rtl model tests tb design.json constraints
-B0_ECO_SCRIPTS := $(addprefix $(FLOW_DIR)/,corners.tcl constraints.tcl grant_loop.tcl hold_repair.tcl eco_lib.tcl)
+B0_ECO_SCRIPTS := $(addprefix $(FLOW_DIR)/,corners.tcl constraints.tcl grant_loop.tcl repair.tcl eco_lib.tcl)
 
 # Sources up to each ECO: src1 with ECO 1's RTL, src2 with both ECOs and B0's model and bench
 $(B0_DIR)/src1.key: eco/1_grant.patch FORCE

@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/corners.tcl
 read_db $::env(PLACED_DB)
 source $::env(FLOW_DIR)/constraints.tcl
 source $::env(FLOW_DIR)/grant_loop.tcl
-source $::env(FLOW_DIR)/hold_repair.tcl
+source $::env(FLOW_DIR)/repair.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 set reports $::env(STAGE_DIR)/reports
@@ -68,12 +68,12 @@ proc clock_root {net} {
   [lindex [$net getBTerms] 0] getName
 }
 set core_leaves [lmap leaf $leaves { expr {[clock_root [lindex $leaf 0]] eq "clk" ? $leaf : [continue]} }]
-# Each gate joins four levels above its nearest leaf, so that the SRAM's clock arrives before the
-# registers that write it. The SRAMs ask 50 ps of hold at every pin. Hung two levels above the leaf,
-# their clocks came 5 to 30 ps after the mean at the fast corner, and hold repair put 3,189 cells on
-# their pins (release 1.1, 2,903 of them on the write data). Four levels up they come about 35 ps
-# before the mean. Writes into the SRAMs lose that much setup and keep over 200 ps at the slow corner
-# (reads gain it), and hold repair put 327 cells on their pins (runs/release_1_2.rst).
+# Each gate joins four levels above its nearest leaf, so that the SRAM's clock arrives near or before
+# the registers that write it. The SRAMs ask 50 ps of hold at every pin. Hung two levels above the
+# leaf, their clocks came from 2 ps before to 33 ps after the mean at the fast corner, and hold repair
+# put 3,189 cells on their pins (release 1.1, 2,903 of them on the write data). Four levels up they
+# come from 36 ps before to 13 ps after it. Writes into the SRAMs lose setup and keep over 200 ps at
+# the slow corner (reads gain it), and hold repair put 327 cells on their pins (runs/release_1_2.rst).
 proc parent_net {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return [[[$iterm getInst] findITerm A] getNet] }
@@ -158,7 +158,7 @@ set setup_margin 10
 set hold_margin 5
 repair_design
 grant_loop_tighten
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 grant_loop_release
 repair_hold $hold_margin
 detailed_placement

@@ -5,7 +5,7 @@ read_db $::env(ROUTED_DB)
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/constraints.tcl
 source $::env(FLOW_DIR)/grant_loop.tcl
-source $::env(FLOW_DIR)/hold_repair.tcl
+source $::env(FLOW_DIR)/repair.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
@@ -50,7 +50,7 @@ if {$setup_before < $setup_aim || $hold_before < $hold_aim || [worst_slack -min 
   global_route -start_incremental
   unset_case_analysis [get_ports scan_en]
   grant_loop_tighten
-  repair_timing -setup -setup_margin $setup_aim
+  repair_setup $setup_aim
   grant_loop_release
   repair_hold [expr {$hold_aim + 2.0}]
   set_case_analysis 0 [get_ports scan_en]

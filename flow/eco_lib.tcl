@@ -295,7 +295,7 @@ proc eco_timing {tag} {
   set_case_analysis 0 [get_ports scan_en]
   source $::env(FLOW_DIR)/grant_loop.tcl
   # Port delays from sign-off's reference register at each corner, as in A0's repair stages
-  source $::env(FLOW_DIR)/hold_repair.tcl
+  source $::env(FLOW_DIR)/repair.tcl
   ports_at_signoff_reference
   set handle [open $::reports/${tag}_timing.txt w]
   puts $handle [format "%s: setup WNS %.1f ps (slow), hold WNS %.1f ps (fast), %.1f ps (slow), grant loop %.1f ps" $tag \

@@ -22,7 +22,7 @@ set_propagated_clock [all_clocks]
 read_spef $::env(SPEF)
 # Port delays from sign-off's reference register, picked with the parasitics in, as sign-off does
 if {![info exists ::env(STAGE_DIR)]} { set ::env(STAGE_DIR) [file dirname [file normalize $::env(OUT)]] }
-source $::env(FLOW_DIR)/hold_repair.tcl
+source $::env(FLOW_DIR)/repair.tcl
 ports_at_signoff_reference
 unset_case_analysis [get_ports scan_en]
 

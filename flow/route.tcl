@@ -5,7 +5,7 @@ read_db $::env(CTS_DB)
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/constraints.tcl
 source $::env(FLOW_DIR)/grant_loop.tcl
-source $::env(FLOW_DIR)/hold_repair.tcl
+source $::env(FLOW_DIR)/repair.tcl
 set_propagated_clock [all_clocks]
 # M1 is left to the cells' pins.
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -23,7 +23,7 @@ report_worst_slack -min -digits 1 >> $reports/slack_before_repair.txt
 unset_case_analysis [get_ports scan_en]
 global_route -start_incremental
 grant_loop_tighten
-repair_timing -setup -setup_margin 5
+repair_setup 5
 grant_loop_release
 # With a margin of 5 ps, sign-off's extraction left one scan input 0.7 ps short of hold at the fast corner.
 repair_hold 10

@@ -1,5 +1,5 @@
-# Port delays against sign-off's reference register, and hold repair with the kit's delay cells.
-# Sourced by the stages that repair timing after the clock tree (cts.tcl, route.tcl, eco.tcl).
+# Repair after the clock tree: port delays against sign-off's reference register, setup repair, and
+# hold repair with the kit's delay cells. Sourced by cts.tcl, route.tcl and eco.tcl.
 
 # The constraints count every port delay from the register nearest the mean clock arrival. Sign-off
 # loads one corner at a time and takes, at each, the rising-edge register (macros left out) whose
@@ -95,6 +95,16 @@ proc ports_at_signoff_reference {} {
   }
   puts "ports: $read port delays moved to sign-off's reference"
   return $picks
+}
+
+# Setup repair. SETUP_ARGS holds the layout tool's own options of setup repair (see the tools' folder);
+# there they keep the repair to the cells of failing paths. Without them, a stage whose worst slack
+# came within a few picoseconds of its aim had ten thousand cells sized at once, most of them on paths
+# that met: on the layout with the SRAM clocks hung four levels up, 14,752 after the tree and 13,293 at
+# global route, which raised the SLVT cells from 6% to 15%.
+proc repair_setup {margin} {
+  if {![info exists ::env(SETUP_ARGS)]} { error "repair_setup: SETUP_ARGS is not set" }
+  repair_timing -setup -setup_margin $margin {*}$::env(SETUP_ARGS)
 }
 
 # Hold repair. The cell set bars every *xp* cell, among them the kit's delay cells HB1xp67 to HB4xp67
