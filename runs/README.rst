@@ -228,3 +228,58 @@ says sign-off. Overflow is that of the global route.
      - as the whole runs
      - own bench 29 of 30 mutants in each; record check 18 of 18
      - release_1_1.rst
+   * - hold repair at its causes: trial runs V1 to V6 on release 1.1's placement, one fix at a time
+     - 1e62691 to 441f2be
+     - 3
+     - GDS, flow's extraction
+     - V4 +15.3, V6 +9.6 (flow, SS)
+     - 0
+     - V4 +5.7, V6 +5.1 (flow, FF)
+     - 0
+     - not read
+     - hold-repair cells 7,651, 6,487, 3,225, 2,373, 2,474 (V1 to V4, V6); V4 14.9% SLVT, V6 6.3%
+     - release_1_2.rst
+   * - sign-off's slack and electrical checks on V4's layout
+     - 1e62691
+     - 3
+     - ``signoff run --only slack,electrical``
+     - +24.7 at sign-off (SS)
+     - 0
+     - +4.8 at sign-off (FF)
+     - 0
+     - not run
+     - 2 of 2 checks pass; not kept for its SLVT share
+     - release_1_2.rst
+   * - whole sign-off of release 1.2, A0
+     - 441f2be
+     - 3
+     - GDS, both ECOs, whole sign-off from a clean checkout
+     - +15.5 at sign-off (SS)
+     - 0
+     - +4.9 at sign-off (FF)
+     - 0
+     - 0 router violations, 0 deck markers outside the stock rules
+     - 17,052 cell area, 47.12% of the L; 2,474 hold-repair cells; SIGNOFF PASS
+     - release_1_2.rst
+   * - whole sign-off of release 1.2, B0 (same invocation, after A0)
+     - 441f2be
+     - 3
+     - GDS, both ECOs, whole sign-off from a clean checkout
+     - +15.5 at sign-off (SS)
+     - 0
+     - +4.9 at sign-off (FF)
+     - 0
+     - 0 router violations, 0 deck markers outside the stock rules
+     - 17,066 cell area, 47.14% of the L; 108 cells added, 0 moved or resized; SIGNOFF PASS
+     - release_1_2.rst
+   * - release bars of release 1.2, A0 and B0
+     - 441f2be
+     - 3
+     - ``signoff run --release`` on the built clone
+     - as the whole runs
+     - 0
+     - as the whole runs
+     - 0
+     - as the whole runs
+     - own bench 29 of 30 mutants in each; record check 18 of 18 in each
+     - release_1_2.rst

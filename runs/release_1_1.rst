@@ -159,4 +159,11 @@ Not done
 --------
 
 The single ``make signoff`` invocation did not give B0's verdict; B0's comes from a second invocation on the same
-clone. The rise in insertion delay was not looked into.
+clone. The rise in insertion delay was not looked into here; runs/release_1_2.rst gives its cause.
+
+Afterwards, the review of release 1.1 ran one plain ``make signoff`` on a clean clone of 2c7a3c8 (the design and
+scripts of 8ba5884) with an empty HOME, at 8 flow threads and 4 sign-off jobs, both revisions in one invocation. It
+took 3 h 41 min at most 19.3 GB and ended "SIGNOFF PASS mmvd: 28 passed; not applicable: lock, frozen, antenna,
+rebuilt, levels, faults" and "SIGNOFF PASS mmvd_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels,
+faults", exit 0, with every own check passing and the figures above. Release 1.1's sign-off thus holds in a
+single invocation.

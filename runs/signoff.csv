@@ -2,32 +2,32 @@ name,figure,value
 mmvd,bench_bi16_cycles,6259
 mmvd,bench_lanes,3
 mmvd,bi16_lane_cycles,18777
-mmvd,cell_area_um2,17535.4
+mmvd,cell_area_um2,17051.5
 mmvd,core_area_um2,84358.7
 mmvd,die_area_um2,86897.7
 mmvd,excepted_endpoints,604
 mmvd,exceptions,18
-mmvd,hold_slack_ns,0.005716
+mmvd,hold_slack_ns,0.004937
 mmvd,max_delays_ns,0.84
 mmvd,period_ns,0.8417
-mmvd,power_mw,110.448
-mmvd,setup_slack_ns,0.011518
+mmvd,power_mw,110.246
+mmvd,setup_slack_ns,0.015522
 mmvd,synth_cells,79381
 mmvd,timed_endpoints,115324
-mmvd,wire_length_um,893645
+mmvd,wire_length_um,888446
 mmvd_b0,bench_bi16_cycles,6311
 mmvd_b0,bench_lanes,3
 mmvd_b0,bi16_lane_cycles,18933
-mmvd_b0,cell_area_um2,17550.2
+mmvd_b0,cell_area_um2,17066.2
 mmvd_b0,core_area_um2,84358.7
 mmvd_b0,die_area_um2,86897.7
 mmvd_b0,excepted_endpoints,608
 mmvd_b0,exceptions,18
-mmvd_b0,hold_slack_ns,0.005718
+mmvd_b0,hold_slack_ns,0.004915
 mmvd_b0,max_delays_ns,0.84
 mmvd_b0,period_ns,0.8417
-mmvd_b0,power_mw,110.546
-mmvd_b0,setup_slack_ns,0.011491
+mmvd_b0,power_mw,110.34
+mmvd_b0,setup_slack_ns,0.015462
 mmvd_b0,synth_cells,79112
 mmvd_b0,timed_endpoints,115368
-mmvd_b0,wire_length_um,895904
+mmvd_b0,wire_length_um,890694
