@@ -1,6 +1,48 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's design, RTL, testbench and constraints, laid out again by a flow whose hold repair is
+fixed at its causes. Its design and scripts are those of commit 441f2be; the commits after it add the run records,
+the pictures and these notes.
+
+* A0's layout carries 2,474 hold-repair cells, against 7,895 in release 1.1; their area fell from 661 to 175 um2
+  and their share of the workload power from 0.29% to 0.05%. Cell area is 17,051.5 um2 (17,535.4) and workload
+  power 110.2 mW (110.4).
+* Each repair stage after the clock tree counts the port delays from the register that sign-off takes as
+  reference at each corner, once its parasitics are in. The stages had counted them from a register picked
+  before, 10 to 25 ps off, and the ECO stage judged input hold 25 ps harder to make up for it.
+* Hold repair may use the kit's delay cells HB1xp67 to HB4xp67 (the cell set of every other step still bars
+  them), and pads no path beyond its margin. Setup repair after the tree changes the cells of failing paths alone.
+  The margins of each stage and every constraint are release 1.1's.
+* The SRAM clock gates hang four levels above their nearest leaf (two before), so that the SRAMs, with 50 ps of
+  hold at every pin, are clocked near or before the registers that write them. The net that carries ten of them
+  made the clock skew 46.4 ps (42.8).
+* Setup at SS is +15.5 ps (+11.5), hold at FF +4.9 ps (+5.7) and at SS +9.2 ps (+21.6); port skew at FF 17.3 ps
+  (26.9).
+* Both ECOs ran again on the new A0: 70 and 38 cells added, none moved or resized, both proved.
+* ``make hold-classes`` tabulates the hold-repair cells by the hold paths that they serve.
+
+The whole runs, one ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of 441f2be, and the release bars run
+beside them end:
+
+::
+
+    A0 (441f2be): SIGNOFF PASS mmvd: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    B0 (441f2be): SIGNOFF PASS mmvd_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    A0 --release: SIGNOFF PASS mmvd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    B0 --release: SIGNOFF PASS mmvd_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Known limits of release 1.2
+---------------------------
+
+* Those of release 1.1 below.
+* The port registers stay on the leaves that the tree builder gave them; three ways of moving them nearer the mean
+  were tried and not kept (runs/release_1_2.rst).
+* Hold slack sits nearer the repair margins than in release 1.1.
+
 Release 1.1
 -----------
 
