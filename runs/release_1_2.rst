@@ -190,7 +190,7 @@ extraction, for comparison only (release 1.1's workload power is the sign-off ru
    repair to a few cells: V6 sized 97 after the tree and none at global route, keeps 6.3% SLVT and draws
    304.9 mW on the same measure, for 9.6 ps of setup at SS on the flow's extraction (a lane's hrow clock-gate
    enable) where V4 had 15.3.
-6. Port registers and the insertion delay (part 2.3 of the job). See the next sections.
+6. Port registers and the insertion delay. See the next sections.
 
 Why the tree's insertion rose by 32 ps
 --------------------------------------
