@@ -196,13 +196,27 @@ Why the tree's insertion rose by 32 ps
 --------------------------------------
 
 Release 1.0's tree (6c8f313, rebuilt for this) and release 1.1's were built by the same script with the same
-settings; only the placement differed, because the recoded RTL renamed the registers. The tree builder's own
-report:
+settings; only the placement differed, because the recoded RTL renamed the registers. As the tree builder
+reported them after the tree (SS, placement estimates):
 
-::
+.. list-table::
+   :header-rows: 1
 
-    release 1.0: Latency 292.7 - 316.5 ps, skew 23.9 ps, 1,401 clock buffers, 1,087 leaves, wire 64,603 um
-    release 1.1: Latency 327.3 - 365.9 ps, skew 38.5 ps, 1,744 clock buffers, 1,339 leaves, wire 69,472 um
+   * - tree of clk
+     - release 1.0
+     - release 1.1
+   * - insertion delay, least to most
+     - 292.7 to 316.5 ps
+     - 327.3 to 365.9 ps
+   * - skew
+     - 23.9 ps
+     - 38.5 ps
+   * - clock buffers, of them leaves
+     - 1,401, 1,087
+     - 1,744, 1,339
+   * - wire
+     - 64,603 um
+     - 69,472 um
 
 The tree balances every branch to its latest, and the latest are behind clock gates. On the placement of release
 1.1 the groups behind some gates spread wider (half-perimeter of their registers, mean over the gates): the SATD
