@@ -12,9 +12,8 @@
 # corner, -max delays by those at the slow corner, early or late as the check takes them. The port
 # then meets the clock as sign-off has it. The register that the delay names stays the same: with
 # another register, or with -add_delay, the timer keeps the first delay beside the new one and times
-# the worse of the two. Hold at the
-# slow corner and setup at the fast one keep the constraints' register, a few picoseconds off
-# sign-off's, where both have tens to hundreds of picoseconds in hand.
+# the worse of the two. Hold at the slow corner and setup at the fast one keep the constraints'
+# register, a few picoseconds off sign-off's, where both have tens to hundreds of picoseconds in hand.
 
 # {clock {corner register-clock-pin}}: sign-off's reference register of each clock at each corner
 proc signoff_references {} {
