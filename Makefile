@@ -17,10 +17,22 @@ RTL_FILES ?= $(shell sed -e 's/\#.*//' rtl/files.f 2>/dev/null || \
                      python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 # The standard cell area that sizes the outline; empty takes the netlist's
 CELL_AREA ?=
+# An outline given as W and H in um, in place of one sized from the cell area
+OUTLINE ?=
+# The grant loop's request registers include the refusal ages (1) and its reserve in ps (empty: the flow's)
+GRANT_LOOP_AGES ?=
+GRANT_LOOP_RESERVE ?=
+export GRANT_LOOP_AGES GRANT_LOOP_RESERVE
+GRANT_LOOP_KEY := $(if $(GRANT_LOOP_AGES)$(GRANT_LOOP_RESERVE), grant_loop=$(GRANT_LOOP_AGES)/$(GRANT_LOOP_RESERVE))
+# At most this many SRAM clock gates on one net of the register tree (empty: no bound)
+SRAM_GATES_PER_NET ?=
+export SRAM_GATES_PER_NET
+CTS_KEY := $(GRANT_LOOP_KEY)$(if $(SRAM_GATES_PER_NET), sram_gates_per_net=$(SRAM_GATES_PER_NET))
 # Python with the klayout module, for the GDS merge
 PYTHON_EXE ?= python3
 
-FUNC_SDC := constraints/func.sdc
+SDC_DIR ?= constraints
+FUNC_SDC := $(SDC_DIR)/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 SYNTH_DIR := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
@@ -65,10 +77,10 @@ counts: $(SYNTH_DIR)/counts.txt
 # Floorplan, pins, taps, power grid and scan cells
 FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_DIR)/,setup.tcl checks.tcl constraints.tcl floorplan.tcl pins.tcl power_grid.tcl scan_swap.tcl)
 $(FLOORPLAN_DIR)/inputs.key: $(SYNTH_DIR)/synth.v FORCE
-	$(call content_key,$(SYNTH_DIR)/synth.v $(FLOORPLAN_SCRIPTS) $(FUNC_SDC),cell_area=$(CELL_AREA) $(TOOL_VERSIONS))
+	$(call content_key,$(SYNTH_DIR)/synth.v $(FLOORPLAN_SCRIPTS) $(FUNC_SDC),cell_area=$(CELL_AREA) $(if $(OUTLINE),outline=$(OUTLINE) )$(TOOL_VERSIONS))
 
 $(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.key
-	cd $(FLOORPLAN_DIR) && NETLIST=$(abspath $(SYNTH_DIR))/synth.v SDC_FILE=$(CURDIR)/$(FUNC_SDC) CELL_AREA=$(CELL_AREA) STAGE_DIR=. \
+	cd $(FLOORPLAN_DIR) && NETLIST=$(abspath $(SYNTH_DIR))/synth.v SDC_FILE=$(CURDIR)/$(FUNC_SDC) CELL_AREA=$(CELL_AREA) OUTLINE="$(OUTLINE)" STAGE_DIR=. \
 	  /usr/bin/time -f 'floorplan: %e s wall, %M kB' $(LAYOUT) $(FLOW_DIR)/floorplan.tcl > floorplan.log 2>&1 || { tail -20 floorplan.log; exit 1; }
 	@grep -h '^floorplan:\|^scan:' $(FLOORPLAN_DIR)/floorplan.log
 
@@ -77,7 +89,7 @@ floorplan: $(FLOORPLAN_DIR)/floorplan.odb
 # Placement with scan chains, repair and timing at the slow corner
 PLACE_SCRIPTS := $(addprefix $(FLOW_DIR)/,setup.tcl checks.tcl constraints.tcl grant_loop.tcl place.tcl scan_stitch.tcl)
 $(PLACE_DIR)/inputs.key: $(FLOORPLAN_DIR)/floorplan.odb FORCE
-	$(call content_key,$(FLOORPLAN_DIR)/floorplan.odb $(PLACE_SCRIPTS) $(FUNC_SDC),$(TOOL_VERSIONS))
+	$(call content_key,$(FLOORPLAN_DIR)/floorplan.odb $(PLACE_SCRIPTS) $(FUNC_SDC),$(TOOL_VERSIONS)$(GRANT_LOOP_KEY))
 
 $(PLACE_DIR)/placed.odb: $(PLACE_DIR)/inputs.key
 	cd $(PLACE_DIR) && FLOORPLAN_DB=$(abspath $(FLOORPLAN_DIR))/floorplan.odb SDC_FILE=$(CURDIR)/$(FUNC_SDC) STAGE_DIR=. \
@@ -92,7 +104,7 @@ place: $(PLACE_DIR)/placed.odb
 CTS_DIR := $(BUILD)/cts
 CTS_SCRIPTS := $(addprefix $(FLOW_DIR)/,corners.tcl checks.tcl constraints.tcl grant_loop.tcl repair.tcl cts.tcl scan_reorder.tcl stage_reports.tcl)
 $(CTS_DIR)/inputs.key: $(PLACE_DIR)/placed.odb FORCE
-	$(call content_key,$(PLACE_DIR)/placed.odb $(CTS_SCRIPTS) $(FUNC_SDC),$(LAYOUT_CTS_ARGS) $(LAYOUT_HOLD_ARGS) $(LAYOUT_SETUP_ARGS) $(TOOL_VERSIONS))
+	$(call content_key,$(PLACE_DIR)/placed.odb $(CTS_SCRIPTS) $(FUNC_SDC),$(LAYOUT_CTS_ARGS) $(LAYOUT_HOLD_ARGS) $(LAYOUT_SETUP_ARGS) $(TOOL_VERSIONS)$(CTS_KEY))
 
 $(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.key
 	cd $(CTS_DIR) && PLACED_DB=$(abspath $(PLACE_DIR))/placed.odb SDC_FILE=$(CURDIR)/$(FUNC_SDC) STAGE_DIR=. CTS_ARGS="$(LAYOUT_CTS_ARGS)" \
@@ -107,7 +119,7 @@ cts: $(CTS_DIR)/cts.odb
 ROUTE_DIR := $(BUILD)/route
 ROUTE_SCRIPTS := $(addprefix $(FLOW_DIR)/,corners.tcl checks.tcl constraints.tcl grant_loop.tcl repair.tcl route.tcl stage_reports.tcl)
 $(ROUTE_DIR)/inputs.key: $(CTS_DIR)/cts.odb FORCE
-	$(call content_key,$(CTS_DIR)/cts.odb $(ROUTE_SCRIPTS) $(FUNC_SDC),$(LAYOUT_HOLD_ARGS) $(LAYOUT_SETUP_ARGS) $(TOOL_VERSIONS))
+	$(call content_key,$(CTS_DIR)/cts.odb $(ROUTE_SCRIPTS) $(FUNC_SDC),$(LAYOUT_HOLD_ARGS) $(LAYOUT_SETUP_ARGS) $(TOOL_VERSIONS)$(GRANT_LOOP_KEY))
 
 $(ROUTE_DIR)/global_route.odb: $(ROUTE_DIR)/inputs.key
 	cd $(ROUTE_DIR) && CTS_DB=$(abspath $(CTS_DIR))/cts.odb SDC_FILE=$(CURDIR)/$(FUNC_SDC) STAGE_DIR=. \
@@ -136,7 +148,7 @@ route: $(ROUTE_DIR)/routed.odb
 ECO_DIR := $(BUILD)/eco
 ECO_SCRIPTS := $(addprefix $(FLOW_DIR)/,corners.tcl checks.tcl constraints.tcl grant_loop.tcl repair.tcl eco.tcl stage_reports.tcl)
 $(ECO_DIR)/inputs.key: $(ROUTE_DIR)/routed.odb FORCE
-	$(call content_key,$(ROUTE_DIR)/routed.odb $(ECO_SCRIPTS) $(FUNC_SDC),$(LAYOUT_HOLD_ARGS) $(LAYOUT_SETUP_ARGS) $(TOOL_VERSIONS))
+	$(call content_key,$(ROUTE_DIR)/routed.odb $(ECO_SCRIPTS) $(FUNC_SDC),$(LAYOUT_HOLD_ARGS) $(LAYOUT_SETUP_ARGS) $(TOOL_VERSIONS)$(GRANT_LOOP_KEY))
 
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.key
 	cd $(ECO_DIR) && ROUTED_DB=$(abspath $(ROUTE_DIR))/routed.odb SDC_FILE=$(CURDIR)/$(FUNC_SDC) STAGE_DIR=. \
@@ -184,9 +196,9 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP).lef $(FUNC_SDC)
 	cd $(VIEWS_DIR)/work && VIEW=liberty CORNERS=$* VIEWS_DIR=.. FINAL_DB=$(abspath $(FINAL_DIR))/final.odb STAGE_DIR=. \
 	  SDC_FILE=$(CURDIR)/$(FUNC_SDC) $(LAYOUT) $(FLOW_DIR)/views.tcl > liberty_$*.log 2>&1 || { tail -20 liberty_$*.log; exit 1; }
 
-$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/$(TOP).lef constraints/%.sdc
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/$(TOP).lef $(SDC_DIR)/%.sdc
 	cd $(VIEWS_DIR)/work && VIEW=sdc MODE=$* VIEWS_DIR=.. FINAL_DB=$(abspath $(FINAL_DIR))/final.odb STAGE_DIR=. \
-	  SDC_FILE=$(CURDIR)/constraints/$*.sdc $(LAYOUT) $(FLOW_DIR)/views.tcl > sdc_$*.log 2>&1 || { tail -20 sdc_$*.log; exit 1; }
+	  SDC_FILE=$(CURDIR)/$(SDC_DIR)/$*.sdc $(LAYOUT) $(FLOW_DIR)/views.tcl > sdc_$*.log 2>&1 || { tail -20 sdc_$*.log; exit 1; }
 
 $(VIEWS_DIR)/$(TOP).gds: $(FINAL_DIR)/final.gds
 	mkdir -p $(@D)
@@ -496,3 +508,45 @@ $(B0_DIR)/final/final.png: $(B0_DIR)/eco2/eco2.def scripts/layout_picture.py
 b0-design: $(B0_DIR)/design.json
 b0-picture: $(B0_DIR)/final/final.png
 .PHONY: b0-eco-limit-selftest b0-eco b0-equiv b0-final b0-views b0-scan-shift b0-check-final b0-eco-limit b0-design b0-picture
+
+# Revision C0: B0's function laid out afresh at 1.25 GHz. Its sources are B0's patched copy with C0's own
+# RTL files from c0/rtl put over it, and its constraints are those in constraints/c0. Its flow is this
+# Makefile's, run again in its own folder with A0's outline and with the refusal ages among the grant
+# loop's request registers. A0's and B0's sources, constraints and layouts stay as they are.
+C0_DIR := $(BUILD)/c0
+C0_SRC := $(C0_DIR)/src
+C0_RTL := $(sort $(wildcard c0/rtl/*.sv))
+# A0's outline, W x H of the L's bounding box in um, which the frozen check holds against A0's layout
+C0_OUTLINE := 323.136 268.920
+C0_LOOP_RESERVE := 150
+C0_MAKE = $(MAKE) --no-print-directory BUILD=$(C0_DIR)/flow SDC_DIR=constraints/c0 OUTLINE="$(C0_OUTLINE)" \
+  GRANT_LOOP_AGES=1 GRANT_LOOP_RESERVE=$(C0_LOOP_RESERVE) SRAM_GATES_PER_NET=3 RTL_FILES="$(addprefix $(C0_SRC)/,$(RTL_FILES))"
+
+$(C0_DIR)/src.key: $(B0_DIR)/src2.key $(C0_RTL) FORCE
+	$(call content_key,$(B0_DIR)/src2.key $(C0_RTL),c0 $(notdir $(C0_RTL)))
+
+$(C0_SRC)/rtl/files.f: $(C0_DIR)/src.key $(B0_DIR)/src2/rtl/files.f
+	rm -rf $(C0_SRC) && cp -r $(B0_DIR)/src2 $(C0_SRC)
+	$(if $(C0_RTL),cp $(C0_RTL) $(C0_SRC)/rtl/)
+
+# C0's design description for sign-off: B0's, with clk at 0.800 ns in the clocks and in every bench run
+$(C0_DIR)/design.json: $(C0_SRC)/rtl/files.f scripts/b0_design.py
+	python3 scripts/b0_design.py --period-ns 0.800 --sdc-dir constraints/c0 $(C0_SRC) $@
+
+c0-src: $(C0_SRC)/rtl/files.f
+c0-design: $(C0_DIR)/design.json
+
+# Any flow target of C0: make c0-place, c0-final, c0-views, c0-check-final, ...
+c0-%: $(C0_SRC)/rtl/files.f FORCE
+	$(C0_MAKE) $*
+.PHONY: c0-src c0-design
+
+# C0's RTL against B0's: the netlist synthesized from C0's RTL proved equal to B0's patched RTL in
+# functional mode, with C0's synthesis stages as hints
+c0-equiv-rtl: $(B0_DIR)/synth2/synth.v c0-synth $(FLOW_DIR)/functional_netlist.tcl
+	mkdir -p $(C0_DIR)/equiv_rtl
+	NETLIST=$(abspath $(C0_DIR))/flow/synth/synth.v OUT=$(abspath $(C0_DIR))/equiv_rtl/synth_functional.v \
+	  $(LAYOUT) $(FLOW_DIR)/functional_netlist.tcl > $(C0_DIR)/equiv_rtl/functional.log 2>&1 || { tail -20 $(C0_DIR)/equiv_rtl/functional.log; exit 1; }
+	/usr/bin/time -f 'equiv C0 against B0: %e s wall, %M kB' $(EQUIVALENCE) $(C0_DIR)/equiv_rtl/run $(B0_DIR)/synth2/files.txt \
+	  $(C0_DIR)/equiv_rtl/synth_functional.v $(C0_DIR)/flow/synth/stages
+.PHONY: c0-equiv-rtl

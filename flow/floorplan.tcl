@@ -44,6 +44,13 @@ set half_width [snap [expr {0.6 * $height}] [expr {4 * $site_width}]]
 set half_height [snap [expr {0.5 * $height}] [expr {2 * $row_height}]]
 set width [expr {2 * $half_width}]
 set height [expr {2 * $half_height}]
+# A revision that takes another's slot in the core gives that outline's W and H in OUTLINE.
+if {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne ""} {
+  lassign $::env(OUTLINE) width height
+  set half_width [expr {$width / 2.0}]
+  set half_height [expr {$height / 2.0}]
+  puts "floorplan: outline given as $width x $height um"
+}
 set margin [expr {8 * $row_height}]
 puts [format "floorplan: cells %.0f um2, scan twins %.0f um2, macros %.0f um2, L %.0f um2, W x H %.3f x %.3f um, notch %.3f x %.3f um" \
   $cell_area $scan_area $macro_area [expr {0.75 * $width * $height}] $width $height $half_width $half_height]

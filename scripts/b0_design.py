@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Write revision B0's design.json for sign-off from the root, with its sources in the patched copy."""
+"""Write the design.json of revision B0 (or C0) for sign-off from the root, with its sources in the patched copy.
+
+For C0, --period-ns gives clk's period, which every bench run then gets as +period_ns, and --sdc-dir the
+folder of its constraints."""
 
 import json
 import os
@@ -10,8 +13,17 @@ COPIED = ("rtl/", "model/", "tests/", "tb/", "constraints/")
 
 
 def main(arguments):
+    period = None
+    sdc_dir = None
+    while arguments[:1] in (["--period-ns"], ["--sdc-dir"]) and len(arguments) > 1:
+        if arguments[0] == "--period-ns":
+            period = float(arguments[1])
+        else:
+            sdc_dir = arguments[1].rstrip("/")
+        arguments = arguments[2:]
     if len(arguments) != 2:
-        print("usage: b0_design.py SOURCE_DIR OUTPUT   (SOURCE_DIR relative to the project's root)", file=sys.stderr)
+        print("usage: b0_design.py [--period-ns NS] [--sdc-dir DIR] SOURCE_DIR OUTPUT   (SOURCE_DIR relative to the project's root)",
+              file=sys.stderr)
         return 2
     source, output = arguments
     source = source.rstrip("/")
@@ -39,6 +51,8 @@ def main(arguments):
         if design.get(key):
             design[key] = moved(design[key])
     design["flow"]["config"] = moved(design["flow"]["config"])
+    if sdc_dir:
+        design["flow"]["sdc"] = [sdc_dir + "/" + os.path.basename(path) for path in design["flow"]["sdc"]]
     design["flow"]["sdc"] = moved_list(design["flow"]["sdc"])
 
     # Bench, which runs from the root and so needs the copy's cases named in every run
@@ -50,6 +64,18 @@ def main(arguments):
     if any("+case_root=" in run for run in bench["plusargs"]):
         errors.append("a run of %s already names its case_root" % source)
     bench["plusargs"] = ["%s %s" % (run, case_root) for run in bench["plusargs"]]
+
+    # Clock period of another speed grade, in the clocks and in every bench run
+    if period is not None:
+        clocks = [clock for clock in design["clocks"] if clock["port"] == "clk"]
+        if len(clocks) != 1:
+            errors.append("no single clock on port clk")
+        for clock in clocks:
+            clock["period_ns"] = period
+            clock["target_ns"] = period
+        if any("+period_ns=" in run for run in bench["plusargs"]):
+            errors.append("a run of %s already names its period" % source)
+        bench["plusargs"] = ["%s +period_ns=%.3f" % (run, period) for run in bench["plusargs"]]
 
     if errors:
         for error in errors:

@@ -1,5 +1,5 @@
 # Revision A0 of the MMVD array: sign-off configuration
-include = ["signoff/mmvd.limits.toml", "signoff/mmvd.bumps.toml", "signoff/mmvd_common.toml"]
+include = ["signoff/mmvd.limits.toml", "signoff/mmvd.bumps.toml", "signoff/mmvd_common.toml", "signoff/mmvd_modes.toml"]
 design = "design.json"
 patience = 3
 

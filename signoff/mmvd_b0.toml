@@ -1,6 +1,6 @@
 # Revision B0 of the MMVD array: sign-off configuration. B0 is A0's final layout with two ECOs, and its
 # sources are the patched copy that make writes under build/flow/b0/src2.
-include = ["signoff/mmvd.limits.toml", "signoff/mmvd.bumps.toml", "signoff/mmvd_common.toml"]
+include = ["signoff/mmvd.limits.toml", "signoff/mmvd.bumps.toml", "signoff/mmvd_common.toml", "signoff/mmvd_modes.toml"]
 name = "mmvd_b0"
 design = "build/flow/b0/design.json"
 patience = 3

@@ -1,13 +1,4 @@
-# Modes, port budgets, macros, scan, allowed ports and crossings of both revisions
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# Port budgets, macros, scan, allowed ports and crossings of every revision
 
 # Scan ports in functional mode. They carry no data while scan_en is low, and keep the core port budget
 # rather than a false path, so that no port goes untimed. Each chain starts and ends on the flip-flops
