@@ -81,6 +81,7 @@ proc parent_net {net} {
   return $net
 }
 set sram_levels 4
+set sram_groups [dict create]
 foreach gate $sram_gates {
   lassign [center $gate] x y
   set best ""
@@ -91,6 +92,46 @@ foreach gate $sram_gates {
   }
   for {set level 0} {$level < $sram_levels && [llength [$best getBTerms]] == 0} {incr level} { set best [parent_net $best] }
   [$gate findITerm CLK] connect $best
+  dict lappend sram_groups $best $gate
+}
+
+# With SRAM_GATES_PER_NET set, the gates beyond that many on one net move, a few at a time by place, to
+# new buffers beside the net's own driver on the same parent net, so that they keep its arrival. Ten
+# gates on one net (release 1.2) loaded it with their wires and widened the skew of its registers.
+set sram_cap [expr {[info exists ::env(SRAM_GATES_PER_NET)] && $::env(SRAM_GATES_PER_NET) ne "" ? $::env(SRAM_GATES_PER_NET) : 0}]
+set sram_branches 0
+dict for {net gates} $sram_groups {
+  if {$sram_cap == 0 || [llength $gates] <= $sram_cap || [llength [$net getBTerms]]} continue
+  set driver [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }]
+  set parent [parent_net $net]
+  set placed [lsort -integer -index 1 [lsort -integer -index 2 [lmap gate $gates { list $gate {*}[center $gate] }]]]
+  for {set first $sram_cap} {$first < [llength $placed]} {incr first $sram_cap} {
+    set chunk [lrange $placed $first [expr {$first + $sram_cap - 1}]]
+    set name sram_branch_$sram_branches
+    incr sram_branches
+    set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+    set branch [odb::dbNet_create $block ${name}_clk]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $branch
+    set sum_x 0
+    set sum_y 0
+    foreach entry $chunk {
+      lassign $entry gate x y
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect $branch
+      incr sum_x $x
+      incr sum_y $y
+    }
+    lassign [center $driver] driver_x driver_y
+    $buffer setLocation [expr {($driver_x + $sum_x / [llength $chunk]) / 2}] [expr {($driver_y + $sum_y / [llength $chunk]) / 2}]
+    $buffer setPlacementStatus PLACED
+  }
+}
+if {$sram_cap} {
+  set loads {}
+  foreach gate $sram_gates { dict incr loads [[[$gate findITerm CLK] getNet] getName] }
+  puts "cts: SRAM gates a tree net [lsort -integer -decreasing [dict values $loads]], $sram_branches new branches"
 }
 
 # A clock buffer between each gate and its SRAM, because the SRAM's clock pin takes 25 fF: an ICGx1 gave
