@@ -27,7 +27,10 @@ GRANT_LOOP_KEY := $(if $(GRANT_LOOP_AGES)$(GRANT_LOOP_RESERVE), grant_loop=$(GRA
 # At most this many SRAM clock gates on one net of the register tree (empty: no bound)
 SRAM_GATES_PER_NET ?=
 export SRAM_GATES_PER_NET
-CTS_KEY := $(GRANT_LOOP_KEY)$(if $(SRAM_GATES_PER_NET), sram_gates_per_net=$(SRAM_GATES_PER_NET))
+# Port registers' branches of the register tree later than this after the mean (ps, empty: no bound)
+PORT_BRANCH_BOUND ?=
+export PORT_BRANCH_BOUND
+CTS_KEY := $(GRANT_LOOP_KEY)$(if $(SRAM_GATES_PER_NET), sram_gates_per_net=$(SRAM_GATES_PER_NET))$(if $(PORT_BRANCH_BOUND), port_branch_bound=$(PORT_BRANCH_BOUND))
 # Python with the klayout module, for the GDS merge
 PYTHON_EXE ?= python3
 
@@ -38,7 +41,7 @@ SYNTH_DIR := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
 
-.PHONY: hold-classes equiv-release-1.0 all synth counts floorplan place cts global-route route eco final views scan-shift scan-shift-selftest check-final check-bumps equiv-final signoff signoff-a0 signoff-b0 reset-x picture check check-selftest equiv equiv-selftest early ci ci-function ci-b0 ci-flow tools-present clean FORCE
+.PHONY: ci-c0 signoff-c0 hold-classes equiv-release-1.0 all synth counts floorplan place cts global-route route eco final views scan-shift scan-shift-selftest check-final check-bumps equiv-final signoff signoff-a0 signoff-b0 reset-x picture check check-selftest equiv equiv-selftest early ci ci-function ci-b0 ci-flow tools-present clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture check
@@ -270,7 +273,7 @@ OWN_CHECKS := check-final check-bumps scan-shift scan-shift-selftest reset-x equ
 B0_OWN_CHECKS := b0-check-final b0-scan-shift b0-equiv b0-eco-limit b0-eco-limit-selftest
 SIGNOFF_WHOLE_JOBS ?= 4
 SIGNOFF_ARGS ?=
-signoff: signoff-a0 signoff-b0
+signoff: signoff-a0 signoff-b0 signoff-c0
 
 signoff-a0: views
 	@failed=""; \
@@ -290,6 +293,7 @@ reset-x:
 # Hold-repair cells of the final layout by the class of hold paths that they serve, timed at the fast
 # corner on the parasitics of a sign-off run, with their share of its workload power
 HOLD_SIGNOFF ?= build/signoff/mmvd
+HOLD_MAX_CELLS ?=
 hold-classes: $(FINAL_DIR)/final.odb $(FLOW_DIR)/hold_classes.tcl scripts/hold_classes.py
 	@test -f $(HOLD_SIGNOFF)/parasitics/FF.spef -a -f $(HOLD_SIGNOFF)/power/instances.tsv -a -f $(HOLD_SIGNOFF)/report.json || \
 	  { echo "hold-classes: no sign-off run in $(HOLD_SIGNOFF)"; exit 1; }
@@ -297,7 +301,7 @@ hold-classes: $(FINAL_DIR)/final.odb $(FLOW_DIR)/hold_classes.tcl scripts/hold_c
 	  STAGE_DIR=. OUT=hold_classes.tsv $(LAYOUT) $(FLOW_DIR)/hold_classes.tcl > hold_classes.log 2>&1 || { tail -20 hold_classes.log; exit 1; }
 	python3 scripts/hold_classes.py $(FINAL_DIR)/hold_classes.tsv --power $(HOLD_SIGNOFF)/power/instances.tsv \
 	  --total-mw $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(HOLD_SIGNOFF)/report.json) \
-	  | tee $(FINAL_DIR)/hold_classes.txt
+	  $(if $(HOLD_MAX_CELLS),--max-cells $(HOLD_MAX_CELLS)) > $(FINAL_DIR)/hold_classes.txt; status=$$?; cat $(FINAL_DIR)/hold_classes.txt; exit $$status
 
 # Picture of the placed layout
 $(PLACE_DIR)/placed.png: $(PLACE_DIR)/placed.def $(FLOW_DIR)/picture.tcl
@@ -369,8 +373,15 @@ ci-b0: $(B0_DIR)/design.json
 tools-present:
 	@for tool in $(TOOL_COMMANDS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
+# Revision C0 in CI: its sources against the lock, its design description and every bench run at 800 ps,
+# its RTL proved equal to B0's, and the lockstep check's self-test
+C0_FUNCTION_DIR ?= build/so_c0_function
+ci-c0: $(C0_DIR)/design.json
+	signoff run signoff/mmvd_c0.toml -j $(THREADS) --only lock,design,bench --out $(C0_FUNCTION_DIR)
+	$(MAKE) --no-print-directory c0-equiv-rtl c0-lockstep-selftest
+
 # Continuous integration: the README's test command
-ci: ci-function ci-b0 ci-flow
+ci: ci-function ci-b0 ci-flow ci-c0
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(EQUIV_DIR) $(BUILD)/early
@@ -518,9 +529,15 @@ C0_SRC := $(C0_DIR)/src
 C0_RTL := $(sort $(wildcard c0/rtl/*.sv))
 # A0's outline, W x H of the L's bounding box in um, which the frozen check holds against A0's layout
 C0_OUTLINE := 323.136 268.920
+# The grant loop keeps 150 ps in hand with the ages in, as A0's did for the order that B0 added
 C0_LOOP_RESERVE := 150
+# At most three SRAM clock gates on a tree net, and no single-fanout clock buffer above a branch of port
+# registers more than 15 ps after the mean at the fast corner (runs/c0_closure.rst)
+C0_SRAM_GATES_PER_NET ?= 3
+C0_PORT_BRANCH_BOUND ?= 15
 C0_MAKE = $(MAKE) --no-print-directory BUILD=$(C0_DIR)/flow SDC_DIR=constraints/c0 OUTLINE="$(C0_OUTLINE)" \
-  GRANT_LOOP_AGES=1 GRANT_LOOP_RESERVE=$(C0_LOOP_RESERVE) SRAM_GATES_PER_NET=3 RTL_FILES="$(addprefix $(C0_SRC)/,$(RTL_FILES))"
+  GRANT_LOOP_AGES=1 GRANT_LOOP_RESERVE=$(C0_LOOP_RESERVE) SRAM_GATES_PER_NET=$(C0_SRAM_GATES_PER_NET) \
+  PORT_BRANCH_BOUND=$(C0_PORT_BRANCH_BOUND) RTL_FILES="$(addprefix $(C0_SRC)/,$(RTL_FILES))"
 
 $(C0_DIR)/src.key: $(B0_DIR)/src2.key $(C0_RTL) FORCE
 	$(call content_key,$(B0_DIR)/src2.key $(C0_RTL),c0 $(notdir $(C0_RTL)))
@@ -529,12 +546,16 @@ $(C0_SRC)/rtl/files.f: $(C0_DIR)/src.key $(B0_DIR)/src2/rtl/files.f
 	rm -rf $(C0_SRC) && cp -r $(B0_DIR)/src2 $(C0_SRC)
 	$(if $(C0_RTL),cp $(C0_RTL) $(C0_SRC)/rtl/)
 
-# C0's design description for sign-off: B0's, with clk at 0.800 ns in the clocks and in every bench run
+# C0's design description for sign-off: B0's, with clk at 0.800 ns in the clocks and in every bench run.
+# At 800 ps a ring_clk cycle is 12.5 clk cycles, and the ring update's transfer after a core reset ends up
+# to 142 clk cycles after it, so that sweep runs from 0 to 143.
 $(C0_DIR)/design.json: $(C0_SRC)/rtl/files.f scripts/b0_design.py
-	python3 scripts/b0_design.py --period-ns 0.800 --sdc-dir constraints/c0 $(C0_SRC) $@
+	python3 scripts/b0_design.py --period-ns 0.800 --sdc-dir constraints/c0 --sweep xfer_update=0:143 $(C0_SRC) $@
 
 c0-src: $(C0_SRC)/rtl/files.f
 c0-design: $(C0_DIR)/design.json
+
+include c0/lockstep/lockstep.mk
 
 # Any flow target of C0: make c0-place, c0-final, c0-views, c0-check-final, ...
 c0-%: $(C0_SRC)/rtl/files.f FORCE
@@ -550,3 +571,19 @@ c0-equiv-rtl: $(B0_DIR)/synth2/synth.v c0-synth $(FLOW_DIR)/functional_netlist.t
 	/usr/bin/time -f 'equiv C0 against B0: %e s wall, %M kB' $(EQUIVALENCE) $(C0_DIR)/equiv_rtl/run $(B0_DIR)/synth2/files.txt \
 	  $(C0_DIR)/equiv_rtl/synth_functional.v $(C0_DIR)/flow/synth/stages
 .PHONY: c0-equiv-rtl
+
+# C0's four-state reset check, on its own sources at 800 ps
+c0-reset-x: $(C0_SRC)/rtl/files.f
+	SOURCE_DIR=$(C0_SRC) OUT_DIR=$(C0_DIR)/reset_x sh tools/reset_x_check.sh +period_ns=0.800
+.PHONY: c0-reset-x
+
+# Sign-off of C0, as for A0: its layout, views and own checks, then the sign-off command's whole run, and
+# the hold-repair cells by class on that run's parasitics, at most 4,000
+C0_OWN_CHECKS := c0-check-final c0-check-bumps c0-scan-shift c0-scan-shift-selftest c0-reset-x c0-equiv-final c0-equiv-rtl \
+  c0-lockstep c0-lockstep-selftest
+signoff-c0: c0-views c0-design
+	@failed=""; \
+	for check in $(C0_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	signoff run signoff/mmvd_c0.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory c0-hold-classes HOLD_SIGNOFF=build/signoff/mmvd_c0 HOLD_MAX_CELLS=4000 || failed="$$failed hold-classes"; \
+	if [ -n "$$failed" ]; then echo "C0 sign-off failed:$$failed"; exit 1; fi

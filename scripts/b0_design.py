@@ -15,15 +15,23 @@ COPIED = ("rtl/", "model/", "tests/", "tb/", "constraints/")
 def main(arguments):
     period = None
     sdc_dir = None
-    while arguments[:1] in (["--period-ns"], ["--sdc-dir"]) and len(arguments) > 1:
+    sweeps = {}
+    while arguments[:1] in (["--period-ns"], ["--sdc-dir"], ["--sweep"]) and len(arguments) > 1:
         if arguments[0] == "--period-ns":
             period = float(arguments[1])
-        else:
+        elif arguments[0] == "--sdc-dir":
             sdc_dir = arguments[1].rstrip("/")
+        else:
+            test, _, span = arguments[1].partition("=")
+            first, _, last = span.partition(":")
+            if not (test and first.isdigit() and last.isdigit()):
+                print("b0_design.py: --sweep takes TEST=FIRST:LAST, not %s" % arguments[1], file=sys.stderr)
+                return 2
+            sweeps[test] = (int(first), int(last))
         arguments = arguments[2:]
     if len(arguments) != 2:
-        print("usage: b0_design.py [--period-ns NS] [--sdc-dir DIR] SOURCE_DIR OUTPUT   (SOURCE_DIR relative to the project's root)",
-              file=sys.stderr)
+        print("usage: b0_design.py [--period-ns NS] [--sdc-dir DIR] [--sweep TEST=FIRST:LAST] SOURCE_DIR OUTPUT"
+              "   (SOURCE_DIR relative to the project's root)", file=sys.stderr)
         return 2
     source, output = arguments
     source = source.rstrip("/")
@@ -76,6 +84,15 @@ def main(arguments):
         if any("+period_ns=" in run for run in bench["plusargs"]):
             errors.append("a run of %s already names its period" % source)
         bench["plusargs"] = ["%s +period_ns=%.3f" % (run, period) for run in bench["plusargs"]]
+
+    # Sweep ranges of single runs, for a transfer that takes more clk cycles at another period
+    for test, (first, last) in sweeps.items():
+        matched = [index for index, run in enumerate(bench["plusargs"]) if ("+test=%s" % test) in run.split()]
+        if len(matched) != 1:
+            errors.append("%d runs of test %s, expected one" % (len(matched), test))
+            continue
+        words = [word for word in bench["plusargs"][matched[0]].split() if not word.startswith(("+sweep_first=", "+sweep_last="))]
+        bench["plusargs"][matched[0]] = " ".join(words + ["+sweep_first=%d" % first, "+sweep_last=%d" % last])
 
     if errors:
         for error in errors:

@@ -68,6 +68,7 @@ def main():
     parser.add_argument("classes", help="TSV of flow/hold_classes.tcl")
     parser.add_argument("--power", help="power/instances.tsv of the sign-off run")
     parser.add_argument("--total-mw", type=float, help="the power check's total, in mW")
+    parser.add_argument("--max-cells", type=int, help="fail when the layout holds more hold-repair cells than this")
     args = parser.parse_args()
     if (args.power is None) != (args.total_mw is None):
         sys.exit("--power and --total-mw go together")
@@ -100,6 +101,10 @@ def main():
         if members:
             print(line(name, members))
     print(line("all", rows))
+    if args.max_cells is not None:
+        if len(rows) > args.max_cells:
+            sys.exit(f"FAIL hold-repair cells: {len(rows)}, more than {args.max_cells}")
+        print(f"PASS hold-repair cells: {len(rows)}, at most {args.max_cells}")
 
 
 if __name__ == "__main__":
