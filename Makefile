@@ -581,7 +581,7 @@ c0-reset-x: $(C0_SRC)/rtl/files.f
 # the hold-repair cells by class on that run's parasitics, at most 4,000
 C0_OWN_CHECKS := c0-check-final c0-check-bumps c0-scan-shift c0-scan-shift-selftest c0-reset-x c0-equiv-final c0-equiv-rtl \
   c0-lockstep c0-lockstep-selftest
-signoff-c0: c0-views c0-design
+signoff-c0: c0-views c0-design $(FINAL_DIR)/final.def
 	@failed=""; \
 	for check in $(C0_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	signoff run signoff/mmvd_c0.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
