@@ -174,3 +174,61 @@ fault in the rules themselves at 3 lanes.
      - editorial
      - The plan gives both: two a lane, eight at four lanes.
      - none needed
+
+Revision C0
+-----------
+
+C0's plan (specification, Revision C0) and its limits were reviewed once, on the statement of work with release
+1.2's records for figures, looking for faults across the parts, in ordinary operation, at limits and mode changes,
+and against the budgets at 800 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 33 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The grant loop after B0's order had +38.5, +52.2 and +123.2 ps at 841.7 ps on the layouts of releases 1.0
+       to 1.2 by the flow's own extraction, -3.2 to +81.5 ps at 800 ps. The withdrawal of reads ahead of A0's grant
+       puts a bank compare in series with A0's, and the flow's loop query left out the refusal ages.
+     - high
+     - C0's grant applies the age order itself, from the request and age registers in parallel, with the same
+       registers and the same grant each cycle; C0's flow counts the ages among the loop's request registers.
+     - ``make c0-equiv-rtl`` (C0's RTL proved equal to B0's); the loop's slack at placement and after routing in
+       runs/c0_closure.rst; B0's loop at 800 ps with the ages (+4.5 ps) in runs/c0_timing_release_1_2.rst
+   * - C2
+     - Nothing held C0's RTL to B0's cycles beyond the stall-free workload's cycle record. A fill-port cure that
+       computes the ready as if every ready cycle pushes drops fill_ready for a cycle when fill_valid is low and
+       one entry is held, and the bench still passes.
+     - medium
+     - Logic restructured between the same registers is proved equal to B0's RTL. A change that moves or copies
+       a register is covered by running C0's and B0's RTL in lockstep on every bench and probe run.
+     - ``make c0-equiv-rtl``; ``make c0-lockstep`` and its self-test ``make c0-lockstep-selftest``, which
+       fails on exactly that fill-port cure
+   * - C3
+     - C0's limits hold only the die area, and the floorplan check holds pin sides, not places, so a C0 of another
+       outline or pin order would pass. The plan left the crossing bound at 0.84 ns.
+     - medium
+     - C0's sign-off configuration compares its outline, ports, pins and pin order with A0's final layout
+       (frozen, with its reason). The specification and constraints bound crossings by 800 ps.
+     - frozen check of mmvd_c0's sign-off
+   * - C4
+     - Only release 1.2's five worst paths were known, but every path under +41.7 ps at 841.7 ps fails at 800 ps,
+       the fill port among them.
+     - medium
+     - Release 1.2's layouts were timed at 800 ps on sign-off's parasitics first, and every failing class listed
+       with a cure that keeps B0's cycles.
+     - runs/c0_timing_release_1_2.rst
+   * - C5
+     - Run as it is, B0's bench drives clk at 841.7 ps, so C0's reset and ring-transfer tests run at 11.88 clk
+       cycles a ring_clk cycle, not 12.5.
+     - low
+     - C0's design description gives clk at 0.800 ns and every run +period_ns=0.800. The ring update sweep runs
+       from 0 to 143 cycles, past the transfer's last cycle at 800 ps (142). Two gaps stay, which no plusarg of
+       the bench can close: the core-reset sweep starts 12.5 cycles after the update edge, and the ring-reset
+       sweep reaches only the last two ring edges of a transfer.
+     - C0's bench runs at 800 ps; the sweep ranges in runs/c0_closure.rst

@@ -4,11 +4,13 @@ Integration notes
 The array is delivered as one hard block, ``mmvd_top``, for each of the eight encoder cores. This page lists what
 the core around it must provide and what it can rely on. The ports and their behaviour are in doc/interface.rst.
 
-Two revisions are built. A0 is the layout built from the RTL. B0 is A0's routed layout with two functional ECOs
+Three revisions are built. A0 is the layout built from the RTL. B0 is A0's routed layout with two functional ECOs
 (reads at a bank by refusal age, and the distance-first tie-break behind ring bit 146). The two have the same
 outline, pins, macros, power grid and clock tree, so a core can take either without a change of floorplan. B0
 differs at the ports only in the ring's length and in the order of results in time; the rules are in the
-interface's section Revision B0.
+interface's section Revision B0. C0 is B0's function laid out afresh for a clk of 1.25 GHz. Its outline, pins
+and pin order are A0's, and its ports behave in every cycle as B0's, so a core takes it in the same slot. Its
+macros, grid and clock tree are its own, and its timing models and power differ (section Revision C0).
 
 Outline and pins
 ----------------
@@ -39,7 +41,7 @@ above M7 or be agreed.
 Clocks and resets
 -----------------
 
-``clk`` runs at 1.188 GHz in functional mode and 100 MHz in scan shift. ``ring_clk`` runs at 100 MHz and is
+``clk`` runs at 1.188 GHz in functional mode (1.25 GHz in C0) and 100 MHz in scan shift. ``ring_clk`` runs at 100 MHz and is
 asynchronous to ``clk``. The configuration handshake needs ``clk`` to be at least four times ``ring_clk`` in
 functional mode. Both resets are asynchronous, active low, and synchronized inside on their own clocks. Their
 minimum low times are 4 ``clk`` and 4 ``ring_clk`` cycles. After power-up both resets must start together, so that
@@ -99,7 +101,7 @@ Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 14 on ``c
 Register ring
 -------------
 
-The ring is 146 bits in A0 and 147 in B0. B0's new bit 146, ``tie_distance_first``, sits at the ``ring_sdi`` end
+The ring is 146 bits in A0 and 147 in B0 and C0. B0's new bit 146, ``tie_distance_first``, sits at the ``ring_sdi`` end
 of the chain, so every A0 field keeps its place and a ring write for B0 shifts one more bit first. Its reset value
 is 0, which gives A0's tie-break. Software that writes 146 bits into B0 leaves every field one place off, so the
 ring length must follow the revision.
@@ -107,8 +109,9 @@ ring length must follow the revision.
 Views
 -----
 
-``make views`` builds A0's hand-off views from its final layout into ``build/flow/views/``, and ``make b0-views``
-builds B0's from ECO 2's database into ``build/flow/b0/views/``. Both have the same files:
+``make views`` builds A0's hand-off views from its final layout into ``build/flow/views/``, ``make b0-views``
+builds B0's from ECO 2's database into ``build/flow/b0/views/``, and ``make c0-views`` C0's into
+``build/flow/c0/flow/views/``. All three have the same files:
 
 .. list-table::
    :header-rows: 1
@@ -142,6 +145,18 @@ of the slow and fast views. Every slack that involves an SRAM pin (the registere
 edge, and the address, data and enable inputs) is therefore measured on a typical model with a margin, not on a
 characterised corner. When the memory compiler's corner views are available, the block must be timed again with
 them before tape-out.
+
+Revision C0
+-----------
+
+C0 differs from B0 for the chip in its clock and its timing models alone. ``clk`` runs at 800 ps in functional
+mode, and the port delays above keep their absolute values, so each port path has 41.7 ps less inside the block
+than in A0 and B0. A crossing or an asynchronous input is bounded by 800 ps, one core period. The ring, the scan
+chains (same count and clocks, other lengths and order), the reset rules and the configuration handshake are
+B0's; at 1.25 GHz ``clk`` is 12.5 times ``ring_clk``. C0's Liberty models come from its own layout and replace
+B0's, and its SPEF and netlist are its own. The macros sit where A0's do, and the power grid follows A0's
+pattern, so the bump placement under Power applies unchanged. The macros' own power is 2.64 mW a 256x64 bank and
+1.58 mW a 128x64 one at 1.25 GHz.
 
 What is not signed off
 ----------------------

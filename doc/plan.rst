@@ -512,6 +512,50 @@ revision's own RTL, not a figure derived from this plan, because no evaluated CU
 (Interface of mmvd, Requests that meet). It catches a change of the grant order, and any intended change of
 timing must record it again.
 
+Revision C0
+-----------
+
+C0 is B0's function laid out afresh at 1.25 GHz (800 ps at SS, 0.63 V and 100 C), a faster grade of the array
+for the same slot in the core. Its outline, ports, pins and pin order are A0's, and every port behaves in every
+cycle as B0's does, from reset and under stalls and resets. The clocks keep their names: clk at 800 ps in
+functional mode and 10 ns in shift mode, ring_clk at 10 ns. Uncertainty, derates and the port delays are A0's in
+absolute terms (desc 340 ps, fill 460, org and res_ready 380 in, 380 out), and a crossing or an asynchronous input
+is bounded by 800 ps. The macros' own power scales with the clock (2.64 mW a 256x64 bank, 1.58 mW a 128x64 one).
+
+Sources
+~~~~~~~
+
+C0's RTL is A0's with both of B0's patches applied, so the refusal ages and the tie-break bit are ordinary RTL,
+synthesized, placed and scanned with the rest, and with C0's own files from c0/rtl put over that copy. A change
+there restructures logic between the same registers and is proved equal to B0's patched RTL by the equivalence
+checker (``make c0-equiv-rtl``). A change that moved or copied a register could not be proved so, and the lockstep
+check covers it: B0's RTL, renamed, runs beside C0's under every bench and probe run, and the first clock edge at
+which any output differs ends the run (``make c0-lockstep``). B0's testbench and cases run on C0 as they are,
+with +period_ns=0.800, so a ring_clk cycle is 12.5 clk cycles.
+
+Grant order
+~~~~~~~~~~~
+
+In B0 a read was withdrawn ahead of A0's grant when another lane's read of the same bank came first by age, and
+A0's grant then compared the banks again, so two compares ran in series. On B0's layout the loop from the ages had
++4.5 ps at 800 ps on sign-off's parasitics (runs/c0_timing_release_1_2.rst). C0's grant applies the order itself:
+a lane's read is granted when it is in range, meets no fill or write, and no valid read of the same bank comes
+first by age (larger age first, equal ages in lane order), and each bank's request vector offers the read that
+comes first. The age compares read only the age registers, so they run beside the bank compares. Among the reads
+of one bank exactly one has none ahead of it, so A0's lane-order read term can never refuse a read that the age
+order lets through, and C0 leaves it out. The registers, the grant in every cycle and the bank registers are B0's.
+C0's flow counts the ages among the loop's request registers and keeps 150 ps on the loop.
+
+Clock tree
+~~~~~~~~~~
+
+The SRAM clock gates hang four levels above their nearest leaf, as in A0. A net that would carry more than three
+of them passes the rest, three at a time by place, to new clock buffers beside its own driver on the same parent
+net (in A0 ten gates shared one net). Where port registers arrive more than 15 ps after the mean at the fast
+corner, the single-fanout buffers above their branch are taken out, because the tree builder strings such buffers
+in to even out its levels and the branches at the block's edge then come late, which hold repair pays for on every
+port path.
+
 RTL freeze
 ----------
 
