@@ -17,8 +17,10 @@ RTL_FILES ?= $(shell sed -e 's/\#.*//' rtl/files.f 2>/dev/null || \
                      python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 # The standard cell area that sizes the outline; empty takes the netlist's
 CELL_AREA ?=
-# An outline given as W and H in um, in place of one sized from the cell area
+# An outline given as W and H in um, in place of one sized from the cell area, and a DEF whose signal pins
+# are copied in place of the pin placement
 OUTLINE ?=
+PINS_DEF ?=
 # The grant loop's request registers include the refusal ages (1) and its reserve in ps (empty: the flow's)
 GRANT_LOOP_AGES ?=
 GRANT_LOOP_RESERVE ?=
@@ -27,10 +29,13 @@ GRANT_LOOP_KEY := $(if $(GRANT_LOOP_AGES)$(GRANT_LOOP_RESERVE), grant_loop=$(GRA
 # At most this many SRAM clock gates on one net of the register tree (empty: no bound)
 SRAM_GATES_PER_NET ?=
 export SRAM_GATES_PER_NET
-# Port registers' branches of the register tree later than this after the mean (ps, empty: no bound)
-PORT_BRANCH_BOUND ?=
-export PORT_BRANCH_BOUND
-CTS_KEY := $(GRANT_LOOP_KEY)$(if $(SRAM_GATES_PER_NET), sram_gates_per_net=$(SRAM_GATES_PER_NET))$(if $(PORT_BRANCH_BOUND), port_branch_bound=$(PORT_BRANCH_BOUND))
+# Setup aim under which the ECO stage takes hold-repair cells that are no longer needed off setup paths (ps, empty: none)
+HOLD_TRIM_AIM ?=
+# Setup aim of the ECO stage's repair (ps, empty: 0)
+ECO_SETUP_AIM ?=
+export HOLD_TRIM_AIM ECO_SETUP_AIM
+ECO_KEY := $(if $(HOLD_TRIM_AIM), hold_trim_aim=$(HOLD_TRIM_AIM))$(if $(ECO_SETUP_AIM), eco_setup_aim=$(ECO_SETUP_AIM))
+CTS_KEY := $(GRANT_LOOP_KEY)$(if $(SRAM_GATES_PER_NET), sram_gates_per_net=$(SRAM_GATES_PER_NET))
 # Python with the klayout module, for the GDS merge
 PYTHON_EXE ?= python3
 
@@ -80,10 +85,10 @@ counts: $(SYNTH_DIR)/counts.txt
 # Floorplan, pins, taps, power grid and scan cells
 FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_DIR)/,setup.tcl checks.tcl constraints.tcl floorplan.tcl pins.tcl power_grid.tcl scan_swap.tcl)
 $(FLOORPLAN_DIR)/inputs.key: $(SYNTH_DIR)/synth.v FORCE
-	$(call content_key,$(SYNTH_DIR)/synth.v $(FLOORPLAN_SCRIPTS) $(FUNC_SDC),cell_area=$(CELL_AREA) $(if $(OUTLINE),outline=$(OUTLINE) )$(TOOL_VERSIONS))
+	$(call content_key,$(SYNTH_DIR)/synth.v $(FLOORPLAN_SCRIPTS) $(FUNC_SDC) $(PINS_DEF),cell_area=$(CELL_AREA) $(if $(OUTLINE),outline=$(OUTLINE) )$(TOOL_VERSIONS))
 
 $(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.key
-	cd $(FLOORPLAN_DIR) && NETLIST=$(abspath $(SYNTH_DIR))/synth.v SDC_FILE=$(CURDIR)/$(FUNC_SDC) CELL_AREA=$(CELL_AREA) OUTLINE="$(OUTLINE)" STAGE_DIR=. \
+	cd $(FLOORPLAN_DIR) && NETLIST=$(abspath $(SYNTH_DIR))/synth.v SDC_FILE=$(CURDIR)/$(FUNC_SDC) CELL_AREA=$(CELL_AREA) OUTLINE="$(OUTLINE)" PINS_DEF=$(PINS_DEF) STAGE_DIR=. \
 	  /usr/bin/time -f 'floorplan: %e s wall, %M kB' $(LAYOUT) $(FLOW_DIR)/floorplan.tcl > floorplan.log 2>&1 || { tail -20 floorplan.log; exit 1; }
 	@grep -h '^floorplan:\|^scan:' $(FLOORPLAN_DIR)/floorplan.log
 
@@ -151,7 +156,7 @@ route: $(ROUTE_DIR)/routed.odb
 ECO_DIR := $(BUILD)/eco
 ECO_SCRIPTS := $(addprefix $(FLOW_DIR)/,corners.tcl checks.tcl constraints.tcl grant_loop.tcl repair.tcl eco.tcl stage_reports.tcl)
 $(ECO_DIR)/inputs.key: $(ROUTE_DIR)/routed.odb FORCE
-	$(call content_key,$(ROUTE_DIR)/routed.odb $(ECO_SCRIPTS) $(FUNC_SDC),$(LAYOUT_HOLD_ARGS) $(LAYOUT_SETUP_ARGS) $(TOOL_VERSIONS)$(GRANT_LOOP_KEY))
+	$(call content_key,$(ROUTE_DIR)/routed.odb $(ECO_SCRIPTS) $(FUNC_SDC),$(LAYOUT_HOLD_ARGS) $(LAYOUT_SETUP_ARGS) $(TOOL_VERSIONS)$(GRANT_LOOP_KEY)$(ECO_KEY))
 
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.key
 	cd $(ECO_DIR) && ROUTED_DB=$(abspath $(ROUTE_DIR))/routed.odb SDC_FILE=$(CURDIR)/$(FUNC_SDC) STAGE_DIR=. \
@@ -527,17 +532,20 @@ b0-picture: $(B0_DIR)/final/final.png
 C0_DIR := $(BUILD)/c0
 C0_SRC := $(C0_DIR)/src
 C0_RTL := $(sort $(wildcard c0/rtl/*.sv))
-# A0's outline, W x H of the L's bounding box in um, which the frozen check holds against A0's layout
+# A0's outline, W x H of the L's bounding box in um, and A0's pins, which the frozen check holds against A0's
+# layout
 C0_OUTLINE := 323.136 268.920
 # The grant loop keeps 150 ps in hand with the ages in, as A0's did for the order that B0 added
 C0_LOOP_RESERVE := 150
-# At most three SRAM clock gates on a tree net, and no single-fanout clock buffer above a branch of port
-# registers more than 15 ps after the mean at the fast corner (runs/c0_closure.rst)
+# At most three SRAM clock gates on a tree net; the ECO stage takes unneeded hold-repair cells off setup paths
+# under 15 ps and repairs setup to 10 ps (runs/c0_closure.rst)
 C0_SRAM_GATES_PER_NET ?= 3
-C0_PORT_BRANCH_BOUND ?= 15
+C0_HOLD_TRIM_AIM ?= 15
+C0_ECO_SETUP_AIM ?= 10
 C0_MAKE = $(MAKE) --no-print-directory BUILD=$(C0_DIR)/flow SDC_DIR=constraints/c0 OUTLINE="$(C0_OUTLINE)" \
   GRANT_LOOP_AGES=1 GRANT_LOOP_RESERVE=$(C0_LOOP_RESERVE) SRAM_GATES_PER_NET=$(C0_SRAM_GATES_PER_NET) \
-  PORT_BRANCH_BOUND=$(C0_PORT_BRANCH_BOUND) RTL_FILES="$(addprefix $(C0_SRC)/,$(RTL_FILES))"
+  HOLD_TRIM_AIM=$(C0_HOLD_TRIM_AIM) ECO_SETUP_AIM=$(C0_ECO_SETUP_AIM) PINS_DEF=$(abspath $(FLOORPLAN_DIR))/floorplan.def \
+  RTL_FILES="$(addprefix $(C0_SRC)/,$(RTL_FILES))"
 
 $(C0_DIR)/src.key: $(B0_DIR)/src2.key $(C0_RTL) FORCE
 	$(call content_key,$(B0_DIR)/src2.key $(C0_RTL),c0 $(notdir $(C0_RTL)))
@@ -557,8 +565,8 @@ c0-design: $(C0_DIR)/design.json
 
 include c0/lockstep/lockstep.mk
 
-# Any flow target of C0: make c0-place, c0-final, c0-views, c0-check-final, ...
-c0-%: $(C0_SRC)/rtl/files.f FORCE
+# Any flow target of C0: make c0-place, c0-final, c0-views, c0-check-final, ... A0's floorplan gives the pins.
+c0-%: $(C0_SRC)/rtl/files.f $(FLOORPLAN_DIR)/floorplan.odb FORCE
 	$(C0_MAKE) $*
 .PHONY: c0-src c0-design
 

@@ -1,5 +1,31 @@
 # Pins by interface and edge
 
+# A revision in another's slot copies that layout's signal pins, shapes and all, from its DEF (PINS_DEF).
+if {[info exists ::env(PINS_DEF)] && $::env(PINS_DEF) ne ""} {
+  set handle [open $::env(PINS_DEF)]
+  set text [read $handle]
+  close $handle
+  if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units] || $units != [$block getDbUnitsPerMicron]} {
+    error "pins: $::env(PINS_DEF) is not in [$block getDbUnitsPerMicron] units a micron"
+  }
+  set pattern {^\s*- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;}
+  set copied 0
+  foreach entry [regexp -all -inline -line -- {^\s*- \S+ \+ NET [^;]*;} [regsub -all {\n\s+\+} $text { +}]] {
+    if {![string match "* + USE SIGNAL *" $entry]} continue
+    if {![regexp $pattern $entry -> name layer x1 y1 x2 y2 status x y]} { error "pins: cannot read '$entry'" }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "pins: $name of $::env(PINS_DEF) is no port of this netlist" }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+    $bpin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : "PLACED"}]
+    incr copied
+  }
+  set signal_ports [llength [lmap bterm [$block getBTerms] { expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : $bterm} }]]
+  if {$copied != $signal_ports} { error "pins: copied $copied pins from $::env(PINS_DEF) for $signal_ports signal ports" }
+  puts "floorplan: $copied pins copied from $::env(PINS_DEF)"
+  return
+}
+
 proc ports {patterns} {
   lmap port [get_ports $patterns] { get_full_name $port }
 }
