@@ -378,13 +378,6 @@ ci-b0: $(B0_DIR)/design.json
 tools-present:
 	@for tool in $(TOOL_COMMANDS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
-# Revision C0 in CI: its sources against the lock, its design description and every bench run at 800 ps,
-# its RTL proved equal to B0's, and the lockstep check's self-test
-C0_FUNCTION_DIR ?= build/so_c0_function
-ci-c0: $(C0_DIR)/design.json
-	signoff run signoff/mmvd_c0.toml -j $(THREADS) --only lock,design,bench --out $(C0_FUNCTION_DIR)
-	$(MAKE) --no-print-directory c0-equiv-rtl c0-lockstep-selftest
-
 # Continuous integration: the README's test command
 ci: ci-function ci-b0 ci-flow ci-c0
 
@@ -595,3 +588,10 @@ signoff-c0: c0-views c0-design $(FINAL_DIR)/final.def
 	signoff run signoff/mmvd_c0.toml -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory c0-hold-classes HOLD_SIGNOFF=build/signoff/mmvd_c0 HOLD_MAX_CELLS=4000 || failed="$$failed hold-classes"; \
 	if [ -n "$$failed" ]; then echo "C0 sign-off failed:$$failed"; exit 1; fi
+
+# Revision C0 in CI: its sources against the lock, its design description and every bench run at 800 ps,
+# its RTL proved equal to B0's, and the lockstep check's self-test
+C0_FUNCTION_DIR ?= build/so_c0_function
+ci-c0: $(C0_DIR)/design.json
+	signoff run signoff/mmvd_c0.toml -j $(THREADS) --only lock,design,bench --out $(C0_FUNCTION_DIR)
+	$(MAKE) --no-print-directory c0-equiv-rtl c0-lockstep-selftest
