@@ -161,8 +161,8 @@ pattern, so the bump placement under Power applies unchanged. The macros' own po
 What is not signed off
 ----------------------
 
-Both revisions pass the sign-off command's whole run and its release bars; the README's status table gives each
-revision's summary lines. The points below lie outside that sign-off and concern integration:
+A0 and B0 pass the sign-off command's whole run and its release bars (release 1.2), and C0 its whole run (release
+1.3); the README gives each revision's summary lines. The points below lie outside that sign-off and concern integration:
 
 * the SRAMs' layouts, timing at SS and FF, and power, for the reasons above;
 * the drop with the block shifted on the bump grid (only the placement described under Power was analysed);

@@ -1,6 +1,41 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 adds revision C0, B0's function laid out afresh at 1.25 GHz (800 ps at SS) in A0's slot. A0 and B0
+are release 1.2's: their final DEFs built at this release equal release 1.2's byte for byte. C0's design and
+scripts are those of commit 2314e4f.
+
+* C0 keeps A0's outline, ports, pins and pin order (held by a frozen check against A0's final layout) and every
+  port's behaviour in every cycle of B0. The clocks keep their names; clk runs at 800 ps in functional mode, and
+  the port delays, uncertainty and derates are A0's. Crossings are bounded by 800 ps.
+* C0's grant applies B0's read order by refusal age itself, from the request and age registers in parallel, and
+  is proved equal to B0's RTL. B0's RTL runs beside C0's in lockstep on every bench and probe run.
+* C0's tree hangs at most three SRAM clock gates on a net (ten in A0), and its clock skew is 39.7 ps (B0 46.3).
+  Its ECO stage takes hold-repair cells that the extracted layout no longer needs off setup paths under 15 ps.
+* Setup at SS +13.2 ps, hold at FF +2.2 ps, port skew 18.2 ps, 2,942 hold-repair cells, SLVT 7.9%, cell area
+  17,215.5 um2, static drop 1.68% on each rail.
+* Workload power 116.91 mW at TT, 5.96% above B0's at 5.21% more clock: the same work in less time, with 0.9% more
+  energy from the cells and tree added for 800 ps.
+* Hand-off views of C0 from ``make c0-views``; they replace B0's timing models for a core that runs at 1.25 GHz.
+
+C0's record run, ``make signoff-c0 SIGNOFF_ARGS=--record`` on a clean clone of 2314e4f, ended:
+
+::
+
+    C0 (2314e4f): SIGNOFF PASS mmvd_c0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Known limits of release 1.3
+---------------------------
+
+* One ``make signoff`` over the three revisions in a single invocation was not run (about four hours); A0 and B0
+  were not signed off again.
+* C0's hold at FF is +2.2 ps at sign-off, under the flow's 5 ps aim.
+* Two sweeps of the locked bench cannot reach every clk cycle of a ring transfer at 800 ps (runs/c0_closure.rst).
+* The SRAMs are timed on typical views with a derate, as in A0 and B0.
+
 Release 1.2
 -----------
 
