@@ -283,3 +283,58 @@ says sign-off. Overflow is that of the global route.
      - as the whole runs
      - own bench 29 of 30 mutants in each; record check 18 of 18 in each
      - release_1_2.rst
+   * - release 1.2's A0 and B0 timed at 800 ps
+     - 441f2be's layouts
+     - 3
+     - timing on the record run's SS parasitics
+     - -26.3 (A0), -26.4 (B0) at sign-off's parasitics
+     - -1,667.8, -1,680.4
+     - 
+     - 
+     - 
+     - 230 and 231 failing endpoints in 13 classes
+     - c0_timing_release_1_2.rst
+   * - C0 trial T1, B0's RTL at 800 ps
+     - 64c8f72
+     - 3
+     - GDS; sign-off slack, electrical and clocks
+     - +34.9 placed; +17.9 at sign-off (SS)
+     - 0
+     - +5.4 at sign-off (FF)
+     - 0
+     - not run
+     - 1,913 hold-repair cells; clock skew 53.3, port skew 29.0
+     - c0_closure.rst
+   * - C0 trials T2 to T9
+     - 330f5be to 2314e4f
+     - 3
+     - GDS; sign-off slack on T2, T8, T9
+     - +6.6 (T2), +0.9 (T8), -0.4 (T9) at sign-off
+     - 
+     - +1.8 to +5.7 at sign-off (FF)
+     - 0
+     - not run
+     - port registers 17.5 to 53.5 ps from the mean at FF
+     - c0_closure.rst
+   * - C0 trial T9e
+     - 2314e4f
+     - 3
+     - GDS, ECO stage with hold trim and a setup aim of 10 ps
+     - +10.3 (flow's extraction)
+     - 0
+     - +5.0 (flow's extraction, FF)
+     - 0
+     - not run
+     - 2,942 hold-repair cells; the release layout
+     - c0_closure.rst
+   * - whole sign-off of release 1.3, C0
+     - 2314e4f
+     - 3
+     - GDS, views, own checks and whole sign-off from a clean checkout (--record)
+     - +13.2 at sign-off (SS)
+     - 0
+     - +2.2 at sign-off (FF)
+     - 0
+     - 0 router violations, drc and lvs pass
+     - 17,215 cell area, 47.37% of the L; 2,942 hold-repair cells; SIGNOFF PASS
+     - release_1_3.rst

@@ -31,3 +31,19 @@ mmvd_b0,setup_slack_ns,0.015462
 mmvd_b0,synth_cells,79112
 mmvd_b0,timed_endpoints,115368
 mmvd_b0,wire_length_um,890694
+mmvd_c0,bench_bi16_cycles,6311
+mmvd_c0,bench_lanes,3
+mmvd_c0,bi16_lane_cycles,18933
+mmvd_c0,cell_area_um2,17215.5
+mmvd_c0,core_area_um2,84358.7
+mmvd_c0,die_area_um2,86897.7
+mmvd_c0,excepted_endpoints,608
+mmvd_c0,exceptions,18
+mmvd_c0,hold_slack_ns,0.00225
+mmvd_c0,max_delays_ns,0.8
+mmvd_c0,period_ns,0.8
+mmvd_c0,power_mw,116.911
+mmvd_c0,setup_slack_ns,0.013214
+mmvd_c0,synth_cells,80750
+mmvd_c0,timed_endpoints,115368
+mmvd_c0,wire_length_um,912484
