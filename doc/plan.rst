@@ -551,10 +551,16 @@ Clock tree
 
 The SRAM clock gates hang four levels above their nearest leaf, as in A0. A net that would carry more than three
 of them passes the rest, three at a time by place, to new clock buffers beside its own driver on the same parent
-net (in A0 ten gates shared one net). Where port registers arrive more than 15 ps after the mean at the fast
-corner, the single-fanout buffers above their branch are taken out, because the tree builder strings such buffers
-in to even out its levels and the branches at the block's edge then come late, which hold repair pays for on every
-port path.
+net (in A0 ten gates shared one net).
+
+Outline, pins and the last repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan takes A0's outline and copies A0's signal pins, shapes and all, from A0's floorplan, since the pin
+placer would place them again against C0's netlist. At 800 ps the fill inputs have about 315 ps from the pin to
+the skid's registers, and hold repair after the tree pads them against estimated wires. The ECO stage on the
+routed database therefore bypasses each hold-repair cell on a setup path under 15 ps and keeps it out where every
+hold path through that net still meets the hold aim at the fast corner, and its setup repair aims at 10 ps.
 
 RTL freeze
 ----------
