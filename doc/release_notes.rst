@@ -21,11 +21,13 @@ scripts are those of commit 2314e4f.
   energy from the cells and tree added for 800 ps.
 * Hand-off views of C0 from ``make c0-views``; they replace B0's timing models for a core that runs at 1.25 GHz.
 
-C0's record run, ``make signoff-c0 SIGNOFF_ARGS=--record`` on a clean clone of 2314e4f, ended:
+C0's record run, ``make signoff-c0 SIGNOFF_ARGS=--record`` on a clean clone of 2314e4f, and the release bars run
+after it on the same clone ended:
 
 ::
 
     C0 (2314e4f): SIGNOFF PASS mmvd_c0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    C0 --release: SIGNOFF PASS mmvd_c0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
 Known limits of release 1.3
 ---------------------------

@@ -338,3 +338,14 @@ says sign-off. Overflow is that of the global route.
      - 0 router violations, drc and lvs pass
      - 17,215 cell area, 47.37% of the L; 2,942 hold-repair cells; SIGNOFF PASS
      - release_1_3.rst
+   * - release bars of release 1.3, C0
+     - 2314e4f
+     - 3
+     - ``signoff run --release`` on the built clone
+     - as the whole run
+     - 0
+     - as the whole run
+     - 0
+     - as the whole run
+     - 29 of 30 mutants; record check 18 of 18; SIGNOFF PASS
+     - release_1_3.rst
