@@ -19,7 +19,11 @@ record run of 441f2be) byte for byte::
     identical: flow/b0/eco2/eco2.def     (B0)
 
 The same held at 330f5be and 91fde4f. Their sign-off configurations only moved their modes into
-signoff/mmvd_modes.toml. Neither was signed off again in this release: their figures are release 1.2's.
+signoff/mmvd_modes.toml. Neither had a whole record run in this release, and their figures are release 1.2's. A0's
+release bars ran on that clone (``make views``, then ``signoff run signoff/mmvd.toml --release -j 4``, beside C0's
+runs) and passed, the record check comparing release 1.2's 18 figures; B0's were not run::
+
+    A0 --release (2314e4f): SIGNOFF PASS mmvd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 The record run of C0
 --------------------
@@ -167,8 +171,8 @@ What was not run
 ----------------
 
 - One ``make signoff SIGNOFF_ARGS=--record`` covering A0, B0 and C0 in a single invocation was not run: it takes
-  about four hours (release 1.2's A0 and B0 took 2 h 43 min, C0 1 h 19 min). A0 and B0 were not signed off again;
-  their layouts equal release 1.2's.
+  about four hours (release 1.2's A0 and B0 took 2 h 43 min, C0 1 h 19 min). A0 and B0 had no whole record run;
+  their layouts equal release 1.2's. B0's release bars were not run at this commit.
 - The lockstep runs are an own check in the simulator (``make c0-lockstep``), not extra benches of the sign-off
   configuration: as extra benches they would count for the mutant score, which would then measure the comparison
   with B0 rather than the bench, and they do not run at a release.
