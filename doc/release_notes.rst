@@ -21,19 +21,24 @@ scripts are those of commit 2314e4f.
   energy from the cells and tree added for 800 ps.
 * Hand-off views of C0 from ``make c0-views``; they replace B0's timing models for a core that runs at 1.25 GHz.
 
-C0's record run, ``make signoff-c0 SIGNOFF_ARGS=--record`` on a clean clone of 2314e4f, and the release bars run
-after it on the same clone ended:
+The release run, one ``make signoff SIGNOFF_ARGS=--record`` over A0, B0 and C0 on a clean clone of e20a461
+(3 h 55 min), and the release bars run after it on the same clone ended:
 
 ::
 
-    C0 (2314e4f): SIGNOFF PASS mmvd_c0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
-    C0 --release: SIGNOFF PASS mmvd_c0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    A0: SIGNOFF PASS mmvd: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    B0: SIGNOFF PASS mmvd_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    C0: SIGNOFF PASS mmvd_c0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    A0 --release: SIGNOFF PASS mmvd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    B0 --release: SIGNOFF PASS mmvd_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    C0 --release: run again after the kernel stopped the first run for lack of memory; not ended at this commit
+
+Its figures and final DEFs equal those of release 1.2 for A0 and B0 and those of C0's record run of 2314e4f
+(runs/release_1_3.rst).
 
 Known limits of release 1.3
 ---------------------------
 
-* One ``make signoff`` over the three revisions in a single invocation was not run (about four hours); A0 and B0
-  were not signed off again.
 * C0's hold at FF is +2.2 ps at sign-off, under the flow's 5 ps aim.
 * Two sweeps of the locked bench cannot reach every clk cycle of a ring transfer at 800 ps (runs/c0_closure.rst).
 * The SRAMs are timed on typical views with a derate, as in A0 and B0.

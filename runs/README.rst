@@ -349,3 +349,47 @@ says sign-off. Overflow is that of the global route.
      - as the whole run
      - 29 of 30 mutants; record check 18 of 18; SIGNOFF PASS
      - release_1_3.rst
+   * - release run of release 1.3, A0 (one invocation over A0, B0 and C0)
+     - e20a461
+     - 3
+     - GDS, views, own checks and whole sign-off from a clean checkout (--record)
+     - +15.5 at sign-off (SS)
+     - 0
+     - +4.9 at sign-off (FF)
+     - 0
+     - 0 router violations, drc and lvs pass
+     - 17,052 cell area, 47.12% of the L; final DEF equal to release 1.2's; SIGNOFF PASS
+     - release_1_3.rst
+   * - release run of release 1.3, B0 (same invocation, after A0)
+     - e20a461
+     - 3
+     - both ECOs, views, own checks and whole sign-off (--record)
+     - +15.5 at sign-off (SS)
+     - 0
+     - +4.9 at sign-off (FF)
+     - 0
+     - 0 router violations, drc and lvs pass
+     - 17,066 cell area, 47.14% of the L; final DEF equal to release 1.2's; SIGNOFF PASS
+     - release_1_3.rst
+   * - release run of release 1.3, C0 (same invocation, after B0)
+     - e20a461
+     - 3
+     - GDS, views, own checks and whole sign-off (--record)
+     - +13.2 at sign-off (SS)
+     - 0
+     - +2.2 at sign-off (FF)
+     - 0
+     - 0 router violations, drc and lvs pass
+     - 17,215 cell area, 47.37% of the L; 2,942 hold-repair cells; final DEF equal to 2314e4f's; SIGNOFF PASS
+     - release_1_3.rst
+   * - release bars of release 1.3, A0 and B0
+     - e20a461
+     - 3
+     - ``signoff run --release`` on the release run's clone
+     - as the whole runs
+     - 0
+     - as the whole runs
+     - 0
+     - as the whole runs
+     - own bench 29 of 30 mutants in each; record check 18 of 18 in each; SIGNOFF PASS
+     - release_1_3.rst

@@ -3,8 +3,10 @@ Release 1.3: revision C0 at 1.25 GHz
 
 Release 1.3 adds revision C0, B0's function laid out afresh at 800 ps in A0's slot, and leaves A0 and B0 as
 released in 1.2. C0's design and scripts are those of commit 2314e4f; the commits after it change CI (6ef5b7c) and
-add the records, the pictures and the docs. Release 1.2's layouts timed at 800 ps are in
-runs/c0_timing_release_1_2.rst, and C0's placement, trials and closure in runs/c0_closure.rst.
+add the records, the pictures and the docs. The release run, one ``make signoff SIGNOFF_ARGS=--record`` over A0,
+B0 and C0 on a clean clone of e20a461, and the release bars of each revision after it, are in the section The
+release run below. Release 1.2's layouts timed at 800 ps are in runs/c0_timing_release_1_2.rst, and C0's
+placement, trials and closure in runs/c0_closure.rst.
 
 A0 and B0
 ---------
@@ -18,12 +20,14 @@ record run of 441f2be) byte for byte::
     identical: flow/final/final.def      (A0)
     identical: flow/b0/eco2/eco2.def     (B0)
 
-The same held at 330f5be and 91fde4f. Their sign-off configurations only moved their modes into
-signoff/mmvd_modes.toml. Neither had a whole record run in this release, and their figures are release 1.2's. A0's
-release bars ran on that clone (``make views``, then ``signoff run signoff/mmvd.toml --release -j 4``, beside C0's
-runs) and passed, the record check comparing release 1.2's 18 figures; B0's were not run::
+The same held at 330f5be, 91fde4f and in the release run at e20a461 (below). Their sign-off configurations only
+moved their modes into signoff/mmvd_modes.toml. A0's release bars first ran on that clone of 2314e4f (``make
+views``, then ``signoff run signoff/mmvd.toml --release -j 4``, beside C0's runs) and passed, the record check
+comparing release 1.2's 18 figures::
 
     A0 --release (2314e4f): SIGNOFF PASS mmvd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The release run at e20a461 signed off A0 and B0 again, and their figures there equal release 1.2's.
 
 The record run of C0
 --------------------
@@ -57,11 +61,79 @@ the same as A0's (mmvd_top.sv, the pair hand-over's lane compare stuck at 0)::
 
     C0 --release (2314e4f): SIGNOFF PASS mmvd_c0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
+The release run
+---------------
+
+``make signoff THREADS=8 SIGNOFF_WHOLE_JOBS=6 SIGNOFF_ARGS=--record`` on a clean clone of e20a461 with an empty
+HOME built and signed off A0, B0 and C0 in sequence in one invocation, each from synthesis (B0 from A0's routed
+database) to GDS and views, with its own checks and the sign-off command's whole run. It started at 21:52 and
+exited 0 after 3 h 55 min; its largest process took 18.7 GB. A0's part took 1 h 11 min, B0's 1 h 12 min and
+C0's 1 h 32 min (C0's ran beside the release bars of B0). The three summary lines::
+
+    A0: SIGNOFF PASS mmvd: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    B0: SIGNOFF PASS mmvd_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    C0: SIGNOFF PASS mmvd_c0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The own checks in the same invocation::
+
+    A0  check_floorplan: 0 failed (46.04% of the L at placement, 47.12% routed; SLVT 6.3%; 16 chains, 304 to 1,848 cells)
+        check-bumps: the final grid's bumps equal signoff/mmvd.bumps.toml
+        scan_shift: PASS; self-test: SCAN SHIFT FAIL on a broken chain (chain 4, 27 mismatches)
+        reset_x_check: PASS (1,259 four-state checks)
+        equiv final: PASS (22 s); equiv release 1.0: PASS (21 s)
+    B0  check_floorplan: 0 failed (47.14% routed; SLVT 6.3%; 16 chains, 306 to 1,852 cells)
+        scan_shift: PASS
+        equiv eco1: PASS (23 s); equiv eco2: PASS (26 s)
+        ECO counts: eco1 70 cells added, eco2 38, 0 existing cells moved or resized; self-test FAIL at 501
+    C0  check_floorplan: 0 failed (46.20% at placement, 47.37% routed; SLVT 7.9%; 16 chains, 306 to 1,848 cells)
+        check-bumps: equal; scan_shift: PASS; self-test: SCAN SHIFT FAIL on a broken chain (chain 5, 33 mismatches)
+        reset_x_check: PASS at 800 ps
+        equiv final: PASS (24 s); equiv C0 against B0's RTL: PASS (23 s)
+        c0-lockstep: 14 runs passed; self-test: LOCKSTEP FAIL in clk cycle 256 ... org_ready C0 0 B0 1
+        hold-repair cells: 2942, at most 4000
+
+Every figure that the record check wrote equals the earlier record runs' (release 1.2's 441f2be for A0 and B0,
+2314e4f for C0): runs/signoff.csv came out byte for byte as committed. A0's and B0's final DEFs equal release
+1.2's, and C0's equals that of the record run of 2314e4f, byte for byte::
+
+    identical: flow/final/final.def          (A0, against release 1.2)
+    identical: flow/b0/eco2/eco2.def         (B0, against release 1.2)
+    identical: flow/c0/flow/final/final.def  (C0, against 2314e4f)
+
+So C0's figures, worst paths and the comparison with B0 below hold for this run too. Lock is not applicable in a
+clone outside the project's tree; ``signoff run --only lock`` in the project's checkout at e20a461 passed on all
+three configurations (mmvd 3 of 3, mmvd_b0 2 of 2, mmvd_c0 3 of 3).
+
+The release bars then ran on the same clone, each revision with its own --out under build/release, started as
+soon as the record run had signed the revision off and with at most two sign-off runs on the machine at a time::
+
+    A0 --release: SIGNOFF PASS mmvd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    B0 --release: SIGNOFF PASS mmvd_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    C0 --release: stopped by the kernel for lack of memory 8 min 49 s in; run again alone (below)
+
+A0's ran from 23:03 to 00:41 beside B0's part of the record run (-j 4, 1 h 38 min, largest process 15.8 GB), and
+B0's from 00:41 to 02:21 beside C0's part (-j 4, 1 h 40 min, 19.0 GB). In each the record check compared 18
+figures and passed, and the mutant check left the known survivors 5 (all modules), 95 and 107 (108 in B0's
+numbering; control logic), described in runs/mutants.rst.
+
+C0's release bars first started at 01:47, beside B0's, with 6 jobs. The kernel killed them for lack of memory
+8 min 49 s in (after 9 checks had passed): the sign-off command's own process reached about 18 GB in each of the
+two runs, which with the layout tool and the DRC beside them was more than the machine's 47 GB (it has no swap).
+The check for 22 GB free before the start did not foresee that. They were started again alone at 02:22 with 8
+jobs, on the same clone and output folder.
+The second run had not ended when this record was committed; C0's release bars of 2314e4f (section The
+record run of C0) passed on the same design.
+
+The timing views are written one corner a session, from the functional SDC without its driving cells
+(flow/views.tcl), so that the fast view carries the fast corner's delays. In the views of this run, desc_ready's
+first clock-to-output entry reads 389.1, 293.2 and 242.4 ps (slow, typical, fast) in A0's, the same within 0.1 ps
+in B0's, and 399.9, 302.4 and 251.3 ps in C0's.
+
 C0 against B0
 -------------
 
-B0's figures are release 1.2's record run (441f2be); C0's are the record run above. Both by the sign-off command
-unless a line says otherwise.
+B0's figures are release 1.2's record run (441f2be); C0's are the record run of 2314e4f, which the release run
+repeated figure for figure. Both by the sign-off command unless a line says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -137,8 +209,8 @@ Hold-repair cells by class on the record run's FF parasitics (``make c0-hold-cla
 C0's worst paths
 ----------------
 
-The five worst setup paths at SS and hold paths at FF of the record run (timing/func/SS/setup.rpt and
-FF/hold.rpt, clk group)::
+The five worst setup paths at SS and hold paths at FF of the record run of 2314e4f, the same in the release run
+(timing/func/SS/setup.rpt and FF/hold.rpt, clk group)::
 
     setup, SS
     +13.2 ps  fill_valid -> u_fill_in.u_skid.in_ready
@@ -170,9 +242,6 @@ C0's RTL against B0's, the lockstep self-test) took 85 s in an earlier dry run o
 What was not run
 ----------------
 
-- One ``make signoff SIGNOFF_ARGS=--record`` covering A0, B0 and C0 in a single invocation was not run: it takes
-  about four hours (release 1.2's A0 and B0 took 2 h 43 min, C0 1 h 19 min). A0 and B0 had no whole record run;
-  their layouts equal release 1.2's. B0's release bars were not run at this commit.
 - The lockstep runs are an own check in the simulator (``make c0-lockstep``), not extra benches of the sign-off
   configuration: as extra benches they would count for the mutant score, which would then measure the comparison
   with B0 rather than the bench, and they do not run at a release.
