@@ -31,7 +31,7 @@ The release run, one ``make signoff SIGNOFF_ARGS=--record`` over A0, B0 and C0 o
     C0: SIGNOFF PASS mmvd_c0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
     A0 --release: SIGNOFF PASS mmvd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     B0 --release: SIGNOFF PASS mmvd_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
-    C0 --release: run again after the kernel stopped the first run for lack of memory; not ended at this commit
+    C0 --release: SIGNOFF PASS mmvd_c0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
 Its figures and final DEFs equal those of release 1.2 for A0 and B0 and those of C0's record run of 2314e4f
 (runs/release_1_3.rst).

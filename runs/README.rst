@@ -382,7 +382,7 @@ says sign-off. Overflow is that of the global route.
      - 0 router violations, drc and lvs pass
      - 17,215 cell area, 47.37% of the L; 2,942 hold-repair cells; final DEF equal to 2314e4f's; SIGNOFF PASS
      - release_1_3.rst
-   * - release bars of release 1.3, A0 and B0
+   * - release bars of release 1.3, A0, B0 and C0
      - e20a461
      - 3
      - ``signoff run --release`` on the release run's clone
@@ -391,5 +391,5 @@ says sign-off. Overflow is that of the global route.
      - as the whole runs
      - 0
      - as the whole runs
-     - own bench 29 of 30 mutants in each; record check 18 of 18 in each; SIGNOFF PASS
+     - own bench 29 of 30 mutants in each; record check 18 of 18 in each; SIGNOFF PASS (C0's on a second run, the first stopped for lack of memory)
      - release_1_3.rst

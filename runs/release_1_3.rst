@@ -109,10 +109,10 @@ soon as the record run had signed the revision off and with at most two sign-off
 
     A0 --release: SIGNOFF PASS mmvd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     B0 --release: SIGNOFF PASS mmvd_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
-    C0 --release: stopped by the kernel for lack of memory 8 min 49 s in; run again alone (below)
+    C0 --release: SIGNOFF PASS mmvd_c0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
 A0's ran from 23:03 to 00:41 beside B0's part of the record run (-j 4, 1 h 38 min, largest process 15.8 GB), and
-B0's from 00:41 to 02:21 beside C0's part (-j 4, 1 h 40 min, 19.0 GB). In each the record check compared 18
+B0's from 00:41 to 02:21 beside C0's part and C0's first release run (-j 4, 1 h 40 min, 19.0 GB). In each the record check compared 18
 figures and passed, and the mutant check left the known survivors 5 (all modules), 95 and 107 (108 in B0's
 numbering; control logic), described in runs/mutants.rst.
 
@@ -121,8 +121,8 @@ C0's release bars first started at 01:47, beside B0's, with 6 jobs. The kernel k
 two runs, which with the layout tool and the DRC beside them was more than the machine's 47 GB (it has no swap).
 The check for 22 GB free before the start did not foresee that. They were started again alone at 02:22 with 8
 jobs, on the same clone and output folder.
-The second run had not ended when this record was committed; C0's release bars of 2314e4f (section The
-record run of C0) passed on the same design.
+That run took 1 h 11 min (largest process 18.9 GB) and passed, above; its record check compared 18 figures, and
+the mutant check left the survivors named for A0 and B0.
 
 The timing views are written one corner a session, from the functional SDC without its driving cells
 (flow/views.tcl), so that the fast view carries the fast corner's delays. In the views of this run, desc_ready's
