@@ -364,6 +364,9 @@ its context as the tree drains the last block of the one before. The last butter
 taken together, since abs(a + b) + abs(a - b) = 2 max(abs(a), abs(b)). When an offset's last block is summed the
 cost unit adds the rate term and keeps the minimum of the CU's slot. The configuration of a CU is latched in its
 slot when its descriptor is taken. A CU's result leaves when all 64 offsets have been counted, in CU order.
+A refused CU starts in its slot only once its two reference sets have been released and its original copy has
+landed, so its result cannot retire the slot before its beats are in. The sequencer keeps taking descriptors
+meanwhile, and each slot remembers its own refused start.
 
 Register ring
 ~~~~~~~~~~~~~
@@ -374,8 +377,10 @@ register from the chain; idle; a transfer with the request high until the acknow
 transfer until the acknowledge is low again. An update while not idle sets a pending flag, which is served on the
 return to idle. The core side (``mmvd_cfg_sync``) synchronizes the request, copies the holding register into the
 active configuration and raises its acknowledge in the same edge, and lowers it when the request is gone. After a
-core reset it raises a want signal, which makes the ring side start a transfer without reloading the holding
-register. The copy is a qualified crossing: the holding register is stable while the request is high.
+core reset it waits 64 cycles and then raises a want signal until its first copy lands. Want makes the ring side
+start a transfer without reloading the holding register, so an update or a ring reset that reaches the ring side
+during the wait is in the copy. The copy is a qualified crossing: the holding register is stable while the
+request is high.
 
 Clocks, resets and test
 -----------------------

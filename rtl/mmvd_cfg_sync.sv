@@ -1,8 +1,8 @@
 // Core side of the configuration transfer: copies the ring's holding register on a synchronized request.
 //
 // The copy and the rise of ack happen at one edge, and ack falls once the request is gone. After a
-// core reset want is raised until the first copy, and cfg_landed stays low until then so that the
-// input stages keep their readies low.
+// core reset want rises once the 64-cycle wait has ended and stays high until the first copy, and
+// cfg_landed stays low until then so that the input stages keep their readies low.
 module mmvd_cfg_sync
   import mmvd_pkg::*;
 (
@@ -56,14 +56,19 @@ module mmvd_cfg_sync
   always_ff @(posedge clk) begin
     if (core_rst) begin
       ack <= 1'b0;
-      want <= 1'b1;
+      want <= 1'b0;
       cfg_landed <= 1'b0;
     end else if (copy) begin
       ack <= 1'b1;
       want <= 1'b0;
       cfg_landed <= 1'b1;
-    end else if (!req_sync) begin
-      ack <= 1'b0;
+    end else begin
+      if (!req_sync) begin
+        ack <= 1'b0;
+      end
+      if (settle[6] && !cfg_landed) begin
+        want <= 1'b1;
+      end
     end
   end
 

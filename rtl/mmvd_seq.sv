@@ -82,10 +82,11 @@ module mmvd_seq
   logic         hold_w16;
   logic         hold_h16;
   cand_t        hold_cand [2];
-  logic         refuse_wait;
+  logic [1:0]   refuse_pending;
+  logic [1:0][7:0] refuse_tag;
+  logic [1:0][1:0] refuse_released;
+  logic [1:0]   refuse_ready;
   logic         refuse_slot;
-  logic [7:0]   refuse_tag;
-  logic [1:0]   refuse_released;
   logic         desc_refused;
   logic         take;
   logic         refuse_start;
@@ -129,7 +130,7 @@ module mmvd_seq
     if (core_rst) begin
       desc_ready <= 1'b0;
     end else begin
-      desc_ready <= !hold_valid && !refuse_wait && !slot_busy[next_slot] && !take;
+      desc_ready <= !hold_valid && !slot_busy[next_slot] && !take && refuse_ready == 2'b00;
     end
   end
 
@@ -179,25 +180,34 @@ module mmvd_seq
   end
 
   // A refused CU starts in the cost unit only once both its sets have been released and its original
-  // copy is ready, so that its result cannot retire the slot before its rows have been consumed.
-  assign refuse_start = refuse_wait && refuse_released == 2'b11 && copy_ready[refuse_slot];
+  // copy is ready, so that its result cannot retire the slot before its rows have been consumed. Later
+  // descriptors are taken meanwhile, so each slot keeps its own refused start, and the start waits for
+  // a cycle with desc_ready low, which it forces, because a take loads the start registers.
+  for (genvar s = 0; s < 2; s++) begin : g_refuse
+    assign refuse_ready[s] = refuse_pending[s] && refuse_released[s] == 2'b11 && copy_ready[s];
 
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      refuse_wait <= 1'b0;
-    end else if (take && desc_refused) begin
-      refuse_wait <= 1'b1;
-    end else if (refuse_start) begin
-      refuse_wait <= 1'b0;
+    always_ff @(posedge clk) begin
+      if (core_rst) begin
+        refuse_pending[s] <= 1'b0;
+      end else if (take && desc_refused && next_slot == 1'(s)) begin
+        refuse_pending[s] <= 1'b1;
+      end else if (refuse_start && refuse_slot == 1'(s)) begin
+        refuse_pending[s] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (desc_ready && next_slot == 1'(s)) begin
+        refuse_tag[s] <= desc_data[7:0];
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (desc_ready) begin
-      refuse_slot <= next_slot;
-      refuse_tag <= desc_data[7:0];
-    end
-  end
+  assign refuse_slot = !refuse_ready[0];
+  assign refuse_start = refuse_ready != 2'b00 && !desc_ready;
+
+  // one original copy is ready at a time
+  one_refused_start: assert property (@(posedge clk) disable iff (core_rst !== 1'b0) refuse_ready != 2'b11);
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -210,7 +220,7 @@ module mmvd_seq
   always_ff @(posedge clk) begin
     if (refuse_start) begin
       cu_start_slot <= refuse_slot;
-      cu_start_tag <= refuse_tag;
+      cu_start_tag <= refuse_tag[refuse_slot];
       cu_start_error <= 1'b1;
     end else if (desc_ready) begin
       cu_start_slot <= next_slot;
@@ -839,8 +849,8 @@ module mmvd_seq
     if (core_rst) begin
       current <= 1'b0;
       set_release <= 2'b00;
-      refuse_released <= 2'b00;
       for (int p = 0; p < 2; p++) begin
+        refuse_released[p] <= 2'b00;
         rec_state[p] <= REC_EMPTY;
         rec_released[p] <= 1'b0;
         rec_tile[p] <= '0;
@@ -856,12 +866,12 @@ module mmvd_seq
         current <= !current;
       end
       if (refuse_start) begin
-        refuse_released <= 2'b00;
+        refuse_released[refuse_slot] <= 2'b00;
       end
       for (int p = 0; p < 2; p++) begin
         set_release[p] <= release_now[p];
         if (release_now[p] && rec_refused[p]) begin
-          refuse_released[p] <= 1'b1;
+          refuse_released[rec_slot[p]][p] <= 1'b1;
         end
         if (load[p]) begin
           rec_state[p] <= REC_LOADED;

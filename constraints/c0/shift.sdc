@@ -68,7 +68,7 @@ set_false_path -hold -from [get_ports ring_rst_n]
 set_max_delay 800 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # The clocks are asynchronous, so hold across the crossing is not timed.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-# Core to ring carries the synchronized copy request, bounded to one core period.
+# Core to ring carries ack and want, both from registers, bounded to one core period.
 set_max_delay 800 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # The clocks are asynchronous, so hold across the crossing is not timed.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
