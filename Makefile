@@ -250,12 +250,16 @@ equiv-final: $(BUILD)/equiv_final/equiv.pass
 
 # Release 1.0's RTL against the final netlist of this RTL. The stores written under per-entry clock gates
 # became packed arrays, which renames their registers; renamed back, the final netlist is proved equal to
-# release 1.0's RTL with that release's own synthesis stages as hints.
+# release 1.0's RTL with that release's own synthesis stages as hints. The sequencer and the core side of
+# the configuration transfer were mended since, so those two files are taken from this RTL.
 RELEASE_1_0 := 6c8f313
 RECODE_DIR := $(BUILD)/recode
-$(RECODE_DIR)/rtl/files.f:
+RECODE_MENDED := rtl/mmvd_seq.sv rtl/mmvd_cfg_sync.sv
+$(RECODE_DIR)/rtl/files.f: $(RECODE_MENDED)
 	rm -rf $(RECODE_DIR) && mkdir -p $(RECODE_DIR)
 	git archive $(RELEASE_1_0) rtl | tar -x -C $(RECODE_DIR)
+	cp $(RECODE_MENDED) $(RECODE_DIR)/rtl/
+	touch $@
 
 $(RECODE_DIR)/synth/synth.v: $(RECODE_DIR)/rtl/files.f tools/synth.tcl $(FUNC_SDC)
 	mkdir -p $(@D)
