@@ -18,9 +18,10 @@ RTL_FILES ?= $(shell sed -e 's/\#.*//' rtl/files.f 2>/dev/null || \
 # The standard cell area that sizes the outline; empty takes the netlist's
 CELL_AREA ?=
 # An outline given as W and H in um, in place of one sized from the cell area, and a DEF whose signal pins
-# are copied in place of the pin placement
+# are copied in place of the pin placement. A0 keeps the pins of release 1.3 (flow/a0_pins.def, written by
+# scripts/pins_def.py from that release's floorplan), so that a layout built again keeps every port in place.
 OUTLINE ?=
-PINS_DEF ?=
+PINS_DEF ?= $(CURDIR)/flow/a0_pins.def
 # The grant loop's request registers include the refusal ages (1) and its reserve in ps (empty: the flow's)
 GRANT_LOOP_AGES ?=
 GRANT_LOOP_RESERVE ?=
@@ -35,7 +36,9 @@ HOLD_TRIM_AIM ?=
 ECO_SETUP_AIM ?=
 export HOLD_TRIM_AIM ECO_SETUP_AIM
 ECO_KEY := $(if $(HOLD_TRIM_AIM), hold_trim_aim=$(HOLD_TRIM_AIM))$(if $(ECO_SETUP_AIM), eco_setup_aim=$(ECO_SETUP_AIM))
-CTS_KEY := $(GRANT_LOOP_KEY)$(if $(SRAM_GATES_PER_NET), sram_gates_per_net=$(SRAM_GATES_PER_NET))
+PORT_BRANCH_BOUND ?=
+export PORT_BRANCH_BOUND
+CTS_KEY := $(GRANT_LOOP_KEY)$(if $(SRAM_GATES_PER_NET), sram_gates_per_net=$(SRAM_GATES_PER_NET))$(if $(PORT_BRANCH_BOUND), port_branch_bound=$(PORT_BRANCH_BOUND))
 # Python with the klayout module, for the GDS merge
 PYTHON_EXE ?= python3
 
@@ -534,14 +537,16 @@ C0_RTL := $(sort $(wildcard c0/rtl/*.sv))
 C0_OUTLINE := 323.136 268.920
 # The grant loop keeps 150 ps in hand with the ages in, as A0's did for the order that B0 added
 C0_LOOP_RESERVE := 150
-# At most three SRAM clock gates on a tree net; the ECO stage takes unneeded hold-repair cells off setup paths
-# under 15 ps and repairs setup to 10 ps (runs/c0_closure.rst)
+# At most three SRAM clock gates on a tree net; branches of port registers more than 15 ps after the mean at
+# the fast corner lose the single-fanout tree buffers above them; the ECO stage takes unneeded hold-repair
+# cells off setup paths under 15 ps and repairs setup to 10 ps (runs/c0_closure.rst)
 C0_SRAM_GATES_PER_NET ?= 3
 C0_HOLD_TRIM_AIM ?= 15
 C0_ECO_SETUP_AIM ?= 10
+C0_PORT_BRANCH_BOUND ?= 15
 C0_MAKE = $(MAKE) --no-print-directory BUILD=$(C0_DIR)/flow SDC_DIR=constraints/c0 OUTLINE="$(C0_OUTLINE)" \
   GRANT_LOOP_AGES=1 GRANT_LOOP_RESERVE=$(C0_LOOP_RESERVE) SRAM_GATES_PER_NET=$(C0_SRAM_GATES_PER_NET) \
-  HOLD_TRIM_AIM=$(C0_HOLD_TRIM_AIM) ECO_SETUP_AIM=$(C0_ECO_SETUP_AIM) PINS_DEF=$(abspath $(FLOORPLAN_DIR))/floorplan.def \
+  HOLD_TRIM_AIM=$(C0_HOLD_TRIM_AIM) ECO_SETUP_AIM=$(C0_ECO_SETUP_AIM) PORT_BRANCH_BOUND=$(C0_PORT_BRANCH_BOUND) PINS_DEF=$(abspath $(FLOORPLAN_DIR))/floorplan.def \
   RTL_FILES="$(addprefix $(C0_SRC)/,$(RTL_FILES))"
 
 $(C0_DIR)/src.key: $(B0_DIR)/src2.key $(C0_RTL) FORCE
