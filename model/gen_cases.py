@@ -254,6 +254,26 @@ CASE_LIST["reset"] = dict(seed=606, configs=[RING_CONFIGS[0], RESET_VALUES, RING
 ])
 
 
+# Refused descriptors among valid CUs: the first CU refused, then three in a row, covering both CU slots, by
+# either candidate, with pred = 0 or with a scaled ratio out of range. The second configuration has another
+# lambda and other rates, so CU 1's result tells which configuration it used.
+REFUSED_CONFIGS = [
+    RING_CONFIGS[0],
+    config(0x1800, (3, 9, 27, 40, 52, 61, 70, 90), (5, 12, 30, 44, 58, 66, 80, 99), 1, 1),
+]
+
+CASE_LIST["refused"] = dict(seed=1111, configs=REFUSED_CONFIGS, cus=[
+    cu(8, 8, [refuse_pred(), bi()]),
+    cu(8, 8, [bi(), uni(0)], index(0, 2, 1)),
+    cu(8, 8, [bi(), refuse_pred()]),
+    cu(16, 16, [bi(300), bi()]),
+    cu(8, 8, [refuse_pred(), refuse_pred()]),
+    cu(16, 8, [uni(1), bi(-85)], index(1, 3, 2)),
+    cu(8, 16, [bi(128), uni(0)], index(0, 5, 0)),
+    cu(16, 8, [uni(0), bi(-300)]),
+])
+
+
 # Long vertical offsets. At ratios 252 and -244 the list 1 offsets of the long distances are fractional,
 # so three lanes at once filter list 1 from one set's three banks, in rows of five words. The offsets
 # (0, +16) and (0, -16) then run beside (+32, 0), and the reads of all three lanes meet on those banks.
