@@ -71,7 +71,7 @@
       "+test=mix +case=range",
       "+test=stalls +case=mix +stall=30 +runahead +seed=3",
       "+test=stalls +case=horizontal +stall=25 +res_stall=40 +seed=4",
-      "+test=ring +case=ring +seed=5",
+      "+test=ring +case=ring +seed=5 +refused_case=refused",
       "+test=reset_core +case=reset +seed=6",
       "+test=reset_ring +case=reset +seed=7",
       "+test=reset_min +case=reset +seed=8",

@@ -1349,6 +1349,146 @@ module mmvd_tb;
     $display("%0d four-state checks of desc_ready, fill_ready, org_ready, res_valid and ring_sdo", x_checks);
   endtask
 
+  // Refused descriptors, after the run's own test when +refused_case=NAME is given
+  //
+  // The case's CU 0 is refused, CU 1 is not, and CU 1's result differs between configurations 0 and 1.
+  // Each phase starts from a core reset. +refused_phase=N runs phase N alone.
+
+  localparam int QUIET_CYCLES = 10000;
+
+  string refused_case = "";
+  int refused_phase = 0;
+  int lag_mode = 0;
+
+  function automatic bit is_refused(input int m);
+    return expect_mem[0][m][14];
+  endfunction
+
+  // Source gates for the coming falling edge, set from the counts that it will see. Mode 1: the fill
+  // beats and rows of CU k wait until descriptor k + 3 (or the last) has been accepted. Mode 2: a refused
+  // CU's descriptor waits until its 668 fill beats and 16 rows have been taken.
+  task automatic gate_sources();
+    int descs;
+    int beats;
+    int rows;
+    int need;
+    forever begin
+      @(posedge clk);
+      descs = ptr[DESC] + int'(armed[DESC]);
+      beats = ptr[FILL] + int'(armed[FILL]);
+      rows = ptr[ORG] + int'(armed[ORG]);
+      if (lag_mode == 1) begin
+        need = beats / FILL_BEATS + 4;
+        hold[FILL] = descs < (need < total[DESC] ? need : total[DESC]);
+        need = rows / ORG_ROWS + 4;
+        hold[ORG] = descs < (need < total[DESC] ? need : total[DESC]);
+      end else if (lag_mode == 2) begin
+        hold[DESC] = descs < total[DESC] && is_refused(descs)
+                     && (beats < (descs + 1) * FILL_BEATS || rows < (descs + 1) * ORG_ROWS);
+      end
+    end
+  endtask
+
+  // Results of every CU, failing when nothing moves for longer than any CU takes
+  task automatic refused_results(input string phase);
+    while (res_count < num_cus) begin
+      @(negedge clk);
+      if ($realtime - last_progress > QUIET_CYCLES * clk_period) begin
+        fail($sformatf("%s: no beat or result moved for %0d clk cycles: CU %0d awaited, %0d descriptors, %0d fill beats and %0d original rows taken, desc_valid %b desc_ready %b fill_valid %b fill_ready %b org_valid %b org_ready %b",
+                       phase, QUIET_CYCLES, res_count, taken[DESC], taken[FILL], taken[ORG], desc_valid, desc_ready,
+                       fill_valid, fill_ready, org_valid, org_ready));
+      end
+    end
+    finish_case();
+    if (!quiet) $display("[%0t] %s: %0d results", $realtime, phase, num_cus);
+  endtask
+
+  task automatic refused_restart(input bit hold_desc, input bit hold_fill, input bit hold_org, input int cus);
+    lag_mode = 0;
+    hold[DESC] = hold_desc;
+    hold[FILL] = hold_fill;
+    hold[ORG] = hold_org;
+    num_cus = cus;
+    total[DESC] = cus;
+    total[FILL] = cus * FILL_BEATS;
+    total[ORG] = cus * ORG_ROWS;
+    core_reset(4);
+  endtask
+
+  // Phase 1: the CU after a refused one takes the configuration active when it arrived
+  task automatic refused_config(input int a, input int b);
+    int gen_a;
+    int used;
+    realtime accepted;
+    realtime deadline;
+    refused_restart(1'b1, 1'b1, 1'b1, 2);
+    wait_ready_back();
+    ring_load_config(a);
+    ring_update_now();
+    gen_a = last_update_gen;
+    wait_landed();
+
+    // Both descriptors with the fill held back
+    hold[DESC] = 1'b0;
+    hold[ORG] = 1'b0;
+    deadline = $realtime + 200.0 * clk_period;
+    while (taken[DESC] < 2 && $realtime < deadline) @(negedge clk);
+    if (taken[DESC] < 2) fail($sformatf("refused CU 0 then CU 1: %0d of the two descriptors accepted in 200 cycles with the fill held back", taken[DESC]));
+    accepted = desc_time[1];
+
+    // Configuration b lands before any fill beat
+    ring_load_config(b);
+    ring_update_now();
+    wait_landed();
+    if (taken[FILL] != 0) fail("a fill beat moved while fill_valid was low");
+    hold[FILL] = 1'b0;
+    refused_results("refused CU 0, CU 1 taken before an update");
+    used = gen_config[floor_gen];
+    if (floor_gen != gen_a) begin
+      fail($sformatf("CU 1 gave 0x%016h, its result under configuration %0d, expected 0x%016h under configuration %0d: its descriptor was accepted at %0t behind the refused CU 0 with nothing ahead of them, before configuration %0d was shifted in and updated at %0t",
+                     used >= 0 ? expect_mem[used][1] : 64'd0, used, expect_mem[a][1], a, accepted, b, gen_issue[last_update_gen]));
+    end
+  endtask
+
+  task automatic test_refused();
+    int cus;
+    for (int s = 0; s < 3; s++) hold[s] = 1'b1;
+    case_name = refused_case;
+    load_case();
+    for (int g = 0; g < gen_count; g++) gen_config[g] = config_of(gen_bits[g]);
+    if (num_configs < 2 || num_cus < 4 || !is_refused(0) || is_refused(1) || expect_mem[0][1] == expect_mem[1][1]) begin
+      fail($sformatf("case %s needs CU 0 refused, CU 1 valid with other results under configurations 0 and 1, and four CUs or more", case_name));
+    end
+    cus = num_cus;
+    fork
+      gate_sources();
+    join_none
+
+    if (refused_phase == 0 || refused_phase == 1) begin
+      refused_config(0, 1);
+    end else begin
+      ring_load_config(0);
+      ring_update_now();
+      wait_landed();
+    end
+
+    // Phase 2: a fill source three descriptors behind, always-valid descriptors
+    if (refused_phase == 0 || refused_phase == 2) begin
+      refused_restart(1'b0, 1'b1, 1'b1, cus);
+      lag_mode = 1;
+      refused_results("fill and rows of CU k after descriptor k + 3");
+    end
+
+    // Phase 3: each refused CU's beats before its descriptor, over the first five CUs
+    if (refused_phase == 0 || refused_phase == 3) begin
+      refused_restart(is_refused(0), 1'b0, 1'b0, cus < 5 ? cus : 5);
+      lag_mode = 2;
+      refused_results("refused descriptors after their beats");
+    end
+    lag_mode = 0;
+    $display("refused descriptors in case %s: %s", case_name, refused_phase == 0 ? "phases 1 to 3 passed" : $sformatf("phase %0d passed", refused_phase));
+  endtask
+
   // Watchdog
 
   task automatic watchdog();
@@ -1379,6 +1519,8 @@ module mmvd_tb;
     void'($value$plusargs("sweep_step=%d", sweep_step));
     void'($value$plusargs("xbad=%s", xbad));
     void'($value$plusargs("case_root=%s", case_root));
+    void'($value$plusargs("refused_case=%s", refused_case));
+    void'($value$plusargs("refused_phase=%d", refused_phase));
     xmode = (test_name == "xcheck");
     if ($test$plusargs("quiet")) quiet = 1'b1;
     if ($test$plusargs("runahead")) runahead = 1'b1;
@@ -1425,6 +1567,7 @@ module mmvd_tb;
       "xcheck": test_xcheck();
       default: fail({"unknown +test=", test_name});
     endcase
+    if (refused_case != "") test_refused();
 
     if (test_name != "xcheck") begin
       $display("%0d results checked, %0d configuration generations, %0d cycles", results_total, gen_count, cyc);
