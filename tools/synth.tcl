@@ -38,12 +38,15 @@ if {$mode eq "units"} { set_keep_hierarchy -all -across }
 
 read_sdc -read_dir /opt/signoff $sdc
 
-# The inner stages guide the equivalence check of the flow's netlists
+# The inner stages guide the equivalence check of the flow's netlists. SYNTH_HIGH_EFFORT=1 takes the
+# higher effort, about twice the time for some 0.6% of period times area.
+set effort {}
+if {[info exists ::env(SYNTH_HIGH_EFFORT)] && $::env(SYNTH_HIGH_EFFORT) eq "1"} { set effort {-effort high} }
 if {$mode eq "units"} {
-  synthesize
+  synthesize {*}$effort
 } else {
   file delete -force $out_dir/stages
-  synthesize -stages $out_dir/stages
+  synthesize {*}$effort -stages $out_dir/stages
 }
 
 if {$mode eq "units"} {
