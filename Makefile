@@ -12,6 +12,10 @@ HOLD_ARGS := $(LAYOUT_HOLD_ARGS)
 SETUP_ARGS := $(LAYOUT_SETUP_ARGS)
 export FLOW_HOME FLOW_DIR THREADS HOLD_ARGS SETUP_ARGS
 
+# Synthesis at its higher effort (1), for a revision whose area is bound by another's outline
+SYNTH_HIGH_EFFORT ?=
+export SYNTH_HIGH_EFFORT
+
 # Sources: rtl/files.f, else design.json
 RTL_FILES ?= $(shell sed -e 's/\#.*//' rtl/files.f 2>/dev/null || \
                      python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -36,9 +40,7 @@ HOLD_TRIM_AIM ?=
 ECO_SETUP_AIM ?=
 export HOLD_TRIM_AIM ECO_SETUP_AIM
 ECO_KEY := $(if $(HOLD_TRIM_AIM), hold_trim_aim=$(HOLD_TRIM_AIM))$(if $(ECO_SETUP_AIM), eco_setup_aim=$(ECO_SETUP_AIM))
-PORT_BRANCH_BOUND ?=
-export PORT_BRANCH_BOUND
-CTS_KEY := $(GRANT_LOOP_KEY)$(if $(SRAM_GATES_PER_NET), sram_gates_per_net=$(SRAM_GATES_PER_NET))$(if $(PORT_BRANCH_BOUND), port_branch_bound=$(PORT_BRANCH_BOUND))
+CTS_KEY := $(GRANT_LOOP_KEY)$(if $(SRAM_GATES_PER_NET), sram_gates_per_net=$(SRAM_GATES_PER_NET))
 # Python with the klayout module, for the GDS merge
 PYTHON_EXE ?= python3
 
@@ -64,7 +66,7 @@ endef
 
 # Synthesis
 $(SYNTH_DIR)/inputs.key: $(RTL_FILES) FORCE
-	$(call content_key,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC),$(TOP) $(RTL_FILES) $(TOOL_VERSIONS))
+	$(call content_key,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC),$(TOP) $(RTL_FILES) $(TOOL_VERSIONS)$(if $(SYNTH_HIGH_EFFORT), high_effort=$(SYNTH_HIGH_EFFORT)))
 
 $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/inputs.key
 	@test -n "$(RTL_FILES)" || { echo "synthesis: no sources (design.json, rtl/files.f or RTL_FILES)"; exit 1; }
@@ -537,16 +539,17 @@ C0_RTL := $(sort $(wildcard c0/rtl/*.sv))
 C0_OUTLINE := 323.136 268.920
 # The grant loop keeps 150 ps in hand with the ages in, as A0's did for the order that B0 added
 C0_LOOP_RESERVE := 150
-# At most three SRAM clock gates on a tree net; branches of port registers more than 15 ps after the mean at
-# the fast corner lose the single-fanout tree buffers above them; the ECO stage takes unneeded hold-repair
-# cells off setup paths under 15 ps and repairs setup to 10 ps (runs/c0_closure.rst)
+# At most three SRAM clock gates on a tree net; the ECO stage takes unneeded hold-repair cells off setup paths
+# under 15 ps and repairs setup to 10 ps (runs/c0_closure.rst)
 C0_SRAM_GATES_PER_NET ?= 3
 C0_HOLD_TRIM_AIM ?= 15
 C0_ECO_SETUP_AIM ?= 10
-C0_PORT_BRANCH_BOUND ?= 15
+# C0 holds more cells in A0's outline, so its synthesis takes the higher effort, whose smaller netlist keeps
+# the placement within the utilization band (runs/c0_closure.rst)
+C0_SYNTH_HIGH_EFFORT ?= 1
 C0_MAKE = $(MAKE) --no-print-directory BUILD=$(C0_DIR)/flow SDC_DIR=constraints/c0 OUTLINE="$(C0_OUTLINE)" \
   GRANT_LOOP_AGES=1 GRANT_LOOP_RESERVE=$(C0_LOOP_RESERVE) SRAM_GATES_PER_NET=$(C0_SRAM_GATES_PER_NET) \
-  HOLD_TRIM_AIM=$(C0_HOLD_TRIM_AIM) ECO_SETUP_AIM=$(C0_ECO_SETUP_AIM) PORT_BRANCH_BOUND=$(C0_PORT_BRANCH_BOUND) PINS_DEF=$(abspath $(FLOORPLAN_DIR))/floorplan.def \
+  HOLD_TRIM_AIM=$(C0_HOLD_TRIM_AIM) ECO_SETUP_AIM=$(C0_ECO_SETUP_AIM) SYNTH_HIGH_EFFORT=$(C0_SYNTH_HIGH_EFFORT) PINS_DEF=$(abspath $(FLOORPLAN_DIR))/floorplan.def \
   RTL_FILES="$(addprefix $(C0_SRC)/,$(RTL_FILES))"
 
 $(C0_DIR)/src.key: $(B0_DIR)/src2.key $(C0_RTL) FORCE

@@ -182,58 +182,6 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
-# With PORT_BRANCH_BOUND set (ps), a branch whose port registers arrive later than that after the mean
-# at the fast corner loses the single-fanout buffers above it, lowest first. The tree builder strings
-# such buffers in to even out the depth of its branches, and a branch of port registers at the edge of
-# the block then comes late, which hold repair at the fast corner pays for on every port path.
-if {[info exists ::env(PORT_BRANCH_BOUND)] && $::env(PORT_BRANCH_BOUND) ne ""} {
-  set port_cells [dict create]
-  foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] { dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1 }
-  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
-    if {[get_property $pin direction] eq "output"} { dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1 }
-  }
-  set bypassed 0
-  for {set round 0} {$round < 6} {incr round} {
-    set sinks [dict get [::clock_arrival::sinks clk] fast]
-    set times [dict values $sinks]
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    set late_leaves [dict create]
-    set worst 0.0
-    dict for {pin time} $sinks {
-      if {![dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]} continue
-      set worst [expr {max($worst, $time - $mean)}]
-      if {$time - $mean > $::env(PORT_BRANCH_BOUND)} { dict set late_leaves [get_full_name [get_nets -of_objects $pin]] 1 }
-    }
-    puts [format "cts: round %d, port registers at most %.1f ps after the mean at the fast corner, %d late leaves" $round $worst [dict size $late_leaves]]
-    set skipped [dict create]
-    foreach leaf [dict keys $late_leaves] {
-      set net [$block findNet $leaf]
-      while {[llength [$net getBTerms]] == 0} {
-        set driver [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }]
-        if {[llength $driver] != 1 || [[lindex $driver 0] findITerm A] eq "NULL"} break
-        set input [[[lindex $driver 0] findITerm A] getNet]
-        set upper [lmap iterm [$input getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }]
-        if {[llength [$input getBTerms]] == 0 && [llength [$input getITerms]] == 2 && [llength $upper] == 1
-            && [string match BUF* [[[lindex $upper 0] getMaster] getName]] && ![dict exists $skipped [[lindex $upper 0] getName]]} {
-          set upper [lindex $upper 0]
-          set above [[$upper findITerm A] getNet]
-          dict set skipped [$upper getName] 1
-          [[lindex $driver 0] findITerm A] disconnect
-          odb::dbInst_destroy $upper
-          odb::dbNet_destroy $input
-          [[lindex $driver 0] findITerm A] connect $above
-          incr bypassed
-          break
-        }
-        set net $input
-      }
-    }
-    if {[dict size $skipped] == 0} break
-    estimate_parasitics -placement
-  }
-  puts "cts: $bypassed single-fanout clock buffers taken out above late port registers"
-}
-
 source $::env(FLOW_DIR)/scan_reorder.tcl
 estimate_parasitics -placement
 ports_at_signoff_reference
