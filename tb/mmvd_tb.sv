@@ -1360,23 +1360,42 @@ module mmvd_tb;
   int refused_phase = 0;
   int lag_mode = 0;
 
+  // Phase 4 sweep: pair k is a refused CU and a valid one, whose descriptor moves take_offset[k] cycles
+  // after the refused CU's last row (+take_first=N, +take_last=N). Edges are counted by gate_sources.
+  // The defaults put the take from two cycles before the refused start to one cycle after it.
+  localparam int MAX_PAIRS = MAX_CUS / 2;
+  int take_first = 53;
+  int take_last = 56;
+  int pairs = 0;
+  int take_offset [MAX_PAIRS];
+  longint row_edge [MAX_PAIRS];
+  longint take_edge [MAX_PAIRS];
+  longint refused_result_edge [MAX_PAIRS];
+  longint gate_edge = 0;
+
   function automatic bit is_refused(input int m);
     return expect_mem[0][m][14];
   endfunction
 
   // Source gates for the coming falling edge, set from the counts that it will see. Mode 1: the fill
   // beats and rows of CU k wait until descriptor k + 3 (or the last) has been accepted. Mode 2: a refused
-  // CU's descriptor waits until its 668 fill beats and 16 rows have been taken.
+  // CU's descriptor waits until its 668 fill beats and 16 rows have been taken. Mode 3: pairs of a refused
+  // CU and a valid one, the refused CU's last row held until the result before it has left and its fill
+  // is in, and the valid CU's descriptor held until its offset after that row.
   task automatic gate_sources();
     int descs;
     int beats;
     int rows;
+    int results;
     int need;
+    int k;
     forever begin
       @(posedge clk);
+      gate_edge = gate_edge + 1;
       descs = ptr[DESC] + int'(armed[DESC]);
       beats = ptr[FILL] + int'(armed[FILL]);
       rows = ptr[ORG] + int'(armed[ORG]);
+      results = res_count + int'(res_armed);
       if (lag_mode == 1) begin
         need = beats / FILL_BEATS + 4;
         hold[FILL] = descs < (need < total[DESC] ? need : total[DESC]);
@@ -1385,6 +1404,16 @@ module mmvd_tb;
       end else if (lag_mode == 2) begin
         hold[DESC] = descs < total[DESC] && is_refused(descs)
                      && (beats < (descs + 1) * FILL_BEATS || rows < (descs + 1) * ORG_ROWS);
+      end else if (lag_mode == 3) begin
+        // Beats and results that move at this edge
+        if (armed[ORG] && ptr[ORG] % (2 * ORG_ROWS) == ORG_ROWS - 1) row_edge[ptr[ORG] / (2 * ORG_ROWS)] = gate_edge;
+        if (armed[DESC] && ptr[DESC] % 2 == 1) take_edge[ptr[DESC] / 2] = gate_edge;
+        if (res_armed && res_count % 2 == 0) refused_result_edge[res_count / 2] = gate_edge;
+
+        k = rows / (2 * ORG_ROWS);
+        hold[ORG] = rows % (2 * ORG_ROWS) == ORG_ROWS - 1 && (results < 2 * k || beats < (2 * k + 1) * FILL_BEATS);
+        k = descs / 2;
+        hold[DESC] = descs % 2 == 1 && descs < total[DESC] && (row_edge[k] < 0 || gate_edge < row_edge[k] + take_offset[k] - 1);
       end
     end
   endtask
@@ -1450,6 +1479,66 @@ module mmvd_tb;
     end
   endtask
 
+  // Phase 4. Once the CU before it has left and its fill is in, a refused CU starts in the cost unit a
+  // fixed number of cycles after its last row, and a valid descriptor taken in that cycle must keep its
+  // own start. Each pair repeats CU 0 (refused) and CU 1 under tags of their own, so that a result left
+  // under a stale tag is caught, and the offset of the valid descriptor steps by one cycle a pair.
+  task automatic refused_collide();
+    logic [255:0] desc_pair [2];
+    logic [255:0] fill_pair [2][FILL_BEATS];
+    logic [159:0] org_pair [2][ORG_ROWS];
+    logic [63:0] expect_pair [MAX_CONFIGS][2];
+    string seen;
+    pairs = take_last - take_first + 1;
+    if (pairs < 1 || pairs > MAX_PAIRS || take_first < 1) fail($sformatf("+take_first=%0d +take_last=%0d: the sweep needs 1 to %0d offsets from 1 up", take_first, take_last, MAX_PAIRS));
+
+    // Stream of pairs
+    for (int c = 0; c < 2; c++) begin
+      desc_pair[c] = desc_mem[c];
+      for (int b = 0; b < FILL_BEATS; b++) fill_pair[c][b] = fill_mem[c * FILL_BEATS + b];
+      for (int r = 0; r < ORG_ROWS; r++) org_pair[c][r] = org_mem[c * ORG_ROWS + r];
+      for (int g = 0; g < num_configs; g++) expect_pair[g][c] = expect_mem[g][c];
+    end
+    for (int m = 0; m < 2 * pairs; m++) begin
+      desc_mem[m] = {desc_pair[m % 2][255:8], 8'(8'h40 + m)};
+      for (int b = 0; b < FILL_BEATS; b++) fill_mem[m * FILL_BEATS + b] = fill_pair[m % 2][b];
+      for (int r = 0; r < ORG_ROWS; r++) org_mem[m * ORG_ROWS + r] = org_pair[m % 2][r];
+      for (int g = 0; g < num_configs; g++) expect_mem[g][m] = {expect_pair[g][m % 2][63:8], 8'(8'h40 + m)};
+      bi16_mem[m] = 8'd0;
+    end
+    for (int k = 0; k < pairs; k++) begin
+      take_offset[k] = take_first + k;
+      row_edge[k] = -1;
+      take_edge[k] = -1;
+      refused_result_edge[k] = -1;
+    end
+
+    refused_restart(1'b0, 1'b0, 1'b0, 2 * pairs);
+    lag_mode = 3;
+    refused_results("valid descriptors around a refused start");
+    lag_mode = 0;
+
+    // The sweep holds only if each descriptor moved in its own cycle
+    seen = "";
+    for (int k = 0; k < pairs; k++) begin
+      if (take_edge[k] - row_edge[k] != take_offset[k]) begin
+        fail($sformatf("pair %0d: descriptor of CU %0d taken %0d cycles after the last row of CU %0d, meant for %0d",
+                       k, 2 * k + 1, take_edge[k] - row_edge[k], 2 * k, take_offset[k]));
+      end
+      seen = {seen, $sformatf(" %0d/%0d", take_offset[k], refused_result_edge[k] - row_edge[k])};
+    end
+    $display("valid descriptor taken %0d to %0d cycles after the refused CU's last row (offset/cycles to the refused result):%s",
+             take_first, take_last, seen);
+
+    // A refused start that falls due while a descriptor could be taken waits one cycle, so from the offset
+    // whose take meets the start onward the refused result leaves a cycle later. Results that all leave
+    // at one offset mean that the sweep missed the start.
+    if (pairs > 1 && refused_result_edge[pairs-1] - row_edge[pairs-1] <= refused_result_edge[0] - row_edge[0]) begin
+      fail($sformatf("the refused results left %0d and %0d cycles after their last rows at offsets %0d and %0d, with no step between, so the sweep did not reach the cycle of the refused start",
+                     refused_result_edge[0] - row_edge[0], refused_result_edge[pairs-1] - row_edge[pairs-1], take_first, take_last));
+    end
+  endtask
+
   task automatic test_refused();
     int cus;
     for (int s = 0; s < 3; s++) hold[s] = 1'b1;
@@ -1485,8 +1574,12 @@ module mmvd_tb;
       lag_mode = 2;
       refused_results("refused descriptors after their beats");
     end
+    // Phase 4: a valid descriptor taken in each cycle around a refused CU's start
+    if (refused_phase == 0 || refused_phase == 4) begin
+      refused_collide();
+    end
     lag_mode = 0;
-    $display("refused descriptors in case %s: %s", case_name, refused_phase == 0 ? "phases 1 to 3 passed" : $sformatf("phase %0d passed", refused_phase));
+    $display("refused descriptors in case %s: %s", case_name, refused_phase == 0 ? "phases 1 to 4 passed" : $sformatf("phase %0d passed", refused_phase));
   endtask
 
   // Watchdog
@@ -1521,6 +1614,8 @@ module mmvd_tb;
     void'($value$plusargs("case_root=%s", case_root));
     void'($value$plusargs("refused_case=%s", refused_case));
     void'($value$plusargs("refused_phase=%d", refused_phase));
+    void'($value$plusargs("take_first=%d", take_first));
+    void'($value$plusargs("take_last=%d", take_last));
     xmode = (test_name == "xcheck");
     if ($test$plusargs("quiet")) quiet = 1'b1;
     if ($test$plusargs("runahead")) runahead = 1'b1;
