@@ -658,11 +658,24 @@ module mmvd_tb;
   task automatic ring_update_now();
     @(posedge ring_clk);
     #(0.001);
-    update_edge = ring_cyc + 1;
-    while (ring_cyc < update_edge) @(posedge ring_clk);
-    #(0.001);
+    ring_update_at(ring_cyc + 1);
+  endtask
+
+  // One ring_update at the given ring_clk edge; returns one picosecond after it. The edge count is
+  // read a picosecond after each edge, since the count and this task wake at the same edge.
+  task automatic ring_update_at(input longint target);
+    update_edge = target;
+    while (ring_cyc < target) begin
+      @(posedge ring_clk);
+      #(0.001);
+    end
     update_edge = -1;
   endtask
+
+  // Time of a coming ring_clk edge
+  function automatic realtime ring_edge_time(input longint target);
+    return ring_last_rise + real'(target - ring_cyc) * ring_period;
+  endfunction
 
   // Resets
 
