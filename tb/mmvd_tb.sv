@@ -420,6 +420,26 @@ module mmvd_tb;
     last_progress = $realtime;
   endtask
 
+  // The core asks for its copy only after its wait of 64 clk cycles, and the ring side needs at
+  // least one ring_clk period to answer. A scan shift can leave a request behind in the core's
+  // registers, so the first reset after one is not held to this.
+  bit scan_since_reset = 1'b0;
+  int copy_waits_checked = 0;
+
+  task automatic check_copy_wait();
+    realtime soonest;
+    soonest = rst_rise_time + 64.0 * clk_period + ring_period;
+    if (rst_fall_idle && !scan_since_reset) begin
+      copy_waits_checked = copy_waits_checked + 1;
+      if (clk_last_rise < soonest) begin
+        fail($sformatf("a ready rose at %0t, %0.1f ns (%0.1f clk cycles) after rst_n rose with the ring side idle, earlier than 64 clk cycles and one ring_clk period (%0.1f ns) allow: desc_ready %b fill_ready %b org_ready %b",
+                       clk_last_rise, clk_last_rise - rst_rise_time, (clk_last_rise - rst_rise_time) / clk_period,
+                       soonest - rst_rise_time, desc_ready, fill_ready, org_ready));
+      end
+    end
+    scan_since_reset = 1'b0;
+  endtask
+
   // Checks made at each falling edge on what the array shows for the coming rising edge
   task automatic check_core_outputs();
     logic any_ready;
@@ -444,6 +464,7 @@ module mmvd_tb;
         fail($sformatf("a ready rose %0.1f ns after rst_n rose, before ring_clk could answer the configuration copy (%0d ring_clk edges since rst_n fell): desc_ready %b fill_ready %b org_ready %b",
                        $realtime - rst_rise_time, ring_edges_since_fall, desc_ready, fill_ready, org_ready));
       end
+      if (any_ready) check_copy_wait();
       if (any_ready) begin
         awaiting_ready = 1'b0;
         ready_back_time = $realtime;
@@ -922,6 +943,7 @@ module mmvd_tb;
     end
     scan_en = 1'b0;
     scan_in = '0;
+    scan_since_reset = 1'b1;
     scan_stretches = scan_stretches + 1;
     if (!quiet) $display("[%0t] scan_en high for %0d clk cycles", $realtime, cycles);
   endtask
