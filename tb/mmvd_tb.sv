@@ -1134,7 +1134,82 @@ module mmvd_tb;
     #(clk_period * (0.05 + 0.9 * rand01()));
     core_reset_rise();
     res_force = 1'b0;
+    wait_results(1);
+    update_in_copy_wait(a, b);
     finish_case();
+    $display("%0d core resets held to the copy's wait", copy_waits_checked);
+  endtask
+
+  // Configuration a active and b shifted in, then a minimum core reset with the ring side idle and
+  // an update at the first ring_clk edge at least 24 clk cycles after the release. The core asks for
+  // its copy only after its wait, when the holding register already holds b. The reset's last clk edge
+  // is placed 0.1 to 0.5 ns ahead of a ring_clk edge, where a request raised during the reset would
+  // reach the ring side soonest.
+  task automatic update_in_copy_wait(input int a, input int b);
+    longint target;
+    realtime last_rise;
+    realtime release_time;
+    ring_load_config(a);
+    ring_update_now();
+    wait_landed();
+    ring_load_config(b);
+    @(posedge ring_clk);
+    #(0.001);
+    target = ring_cyc + 2;
+    last_rise = clk_rise_after(ring_edge_time(target) - 0.1) - 2.0 * clk_half;
+    while (ring_edge_time(target) - last_rise > 0.5 && target < ring_cyc + 40) begin
+      target = target + 1;
+      last_rise = clk_rise_after(ring_edge_time(target) - 0.1) - 2.0 * clk_half;
+    end
+    release_time = last_rise + (0.8 + 0.15 * rand01()) * clk_period;
+    core_reset_at(last_rise - (3.05 + 0.9 * rand01()) * clk_period, 4, (release_time - last_rise) / clk_period);
+    target = ring_cyc + 1;
+    while (ring_edge_time(target) < rst_rise_time + 24.0 * clk_period) target = target + 1;
+    ring_update_at(target);
+    if (!quiet) $display("[%0t] update %0.1f clk cycles after rst_n rose", $realtime, (ring_last_rise - rst_rise_time) / clk_period);
+    wait_results(1);
+    if (gen_config[floor_gen] != b) begin
+      fail($sformatf("update %0.1f clk cycles after rst_n rose, during the core's wait: CU 0 used configuration %0d, expected the update's configuration %0d",
+                     (ring_edge_time(target) - rst_rise_time) / clk_period, gen_config[floor_gen], b));
+    end
+  endtask
+
+  // Configuration k active, then a minimum core reset, and a minimum ring reset that falls 21 to 26
+  // clk cycles after the release and just after a ring_clk edge. It acts four edges later, close to the
+  // end of the core's wait and before the core's request can reach the ring side, so the ring side
+  // loads its holding register with the reset values first and the first CU must use them.
+  task automatic ring_reset_in_copy_wait();
+    int k;
+    longint target;
+    realtime edge_time;
+    realtime release_time;
+    realtime last_rise;
+    k = -1;
+    for (int c = 0; c < num_configs && k < 0; c++) begin
+      if (c != reset_config && expect_mem[c][0] != expect_mem[reset_config][0]) k = c;
+    end
+    if (k < 0) fail($sformatf("case %s has no configuration whose CU 0 result differs from the ring's reset values", case_name));
+    ring_load_config(k);
+    ring_update_now();
+    wait_landed();
+    @(posedge ring_clk);
+    #(0.001);
+    target = ring_cyc + 5;
+    edge_time = ring_edge_time(target);
+    release_time = edge_time - (21.0 + 4.0 * rand01()) * clk_period;
+    last_rise = clk_rise_after(release_time) - 2.0 * clk_half;
+    core_reset_at(last_rise - (3.05 + 0.9 * rand01()) * clk_period, 4, (release_time - last_rise) / clk_period);
+    #(edge_time + (0.05 + 0.45 * rand01()) * clk_period - $realtime);
+    ring_reset_fall();
+    repeat (4) @(posedge ring_clk);
+    #(ring_period * (0.05 + 0.45 * rand01()));
+    ring_reset_rise();
+    wait_results(1);
+    if (gen_config[floor_gen] != reset_config) begin
+      fail($sformatf("ring reset falling %0.1f clk cycles after rst_n rose, during the core's wait: CU 0 used configuration %0d, expected the ring's reset values (configuration %0d)",
+                     (ring_fall_time - rst_rise_time) / clk_period, gen_config[floor_gen], reset_config));
+    end
+    ring_wait_active();
   endtask
 
   // Ring reset alone in traffic: the core keeps its configuration and its results
@@ -1167,7 +1242,10 @@ module mmvd_tb;
     res_force = 1'b0;
     if (reset_config < 0) fail($sformatf("case %s has no results under the ring's reset values", case_name));
     core_reset(4);
+    wait_results(1);
+    ring_reset_in_copy_wait();
     finish_case();
+    $display("%0d core resets held to the copy's wait", copy_waits_checked);
   endtask
 
   // Both resets at their minimum lengths, alone and together, from a random start
@@ -1184,7 +1262,10 @@ module mmvd_tb;
     wait_all_valid();
     both_resets();
     res_force = 1'b0;
+    wait_results(1);
+    ring_reset_in_copy_wait();
     finish_case();
+    $display("%0d core resets held to the copy's wait", copy_waits_checked);
   endtask
 
   // A minimum core reset placed in each clk cycle of a configuration transfer
