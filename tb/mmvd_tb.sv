@@ -1268,12 +1268,14 @@ module mmvd_tb;
     $display("%0d core resets held to the copy's wait", copy_waits_checked);
   endtask
 
-  // A minimum core reset placed in each clk cycle of a configuration transfer
+  // A minimum core reset placed in each clk cycle of a configuration transfer, from the update's own
+  // ring_clk edge on
   task automatic test_xfer_core();
     int a;
     int b;
     int k;
     int last;
+    longint target;
     realtime edge_time;
     power_up(8, 6, 1'b1);
     pick_two(a, b);
@@ -1281,25 +1283,35 @@ module mmvd_tb;
     ring_load_config(k);
     last = (sweep_last < 0) ? 84 : sweep_last;
     for (int d = sweep_first; d <= last; d += sweep_step) begin
-      ring_update_now();
-      edge_time = ring_last_rise;
+      @(posedge ring_clk);
+      #(0.001);
+      target = ring_cyc + 1;
+      edge_time = ring_edge_time(target);
       k = (k == a) ? b : a;
       fork
         core_reset_at(edge_time + (d + 0.05 + 0.9 * rand01()) * clk_period, 4, 0.05 + 0.9 * rand01());
-        ring_load_config(k);
+        begin
+          ring_update_at(target);
+          ring_load_config(k);
+        end
       join
       wait_results(1);
       if (!quiet) $display("core reset %0d clk cycles after the update: done", d);
     end
     finish_case();
+    $display("%0d core resets held to the copy's wait", copy_waits_checked);
   endtask
 
-  // A ring update placed in each clk cycle of the copy that a core reset asks for
+  // A ring update placed in each clk cycle from a core reset's release to the end of the transfer
+  // that the core's copy request starts. An update no later than 64 clk cycles and one ring_clk period
+  // after the release is in the holding register before the request can reach the ring side, so the
+  // first CU must use it. The next configuration is shifted in while that CU runs.
   task automatic test_xfer_update();
     int a;
     int b;
     int k;
     int last;
+    int newest;
     realtime release_time;
     realtime edge_time;
     realtime last_rise;
@@ -1309,37 +1321,65 @@ module mmvd_tb;
     pick_two(a, b);
     k = b;
     last = (sweep_last < 0) ? 96 : sweep_last;
+    newest = 0;
+    ring_load_config(k);
     for (int d = sweep_first; d <= last; d += sweep_step) begin
-      ring_load_config(k);
       @(posedge ring_clk);
       #(0.001);
-      target = ring_cyc + 3 + (d + 8) / 11;
-      edge_time = ring_last_rise + real'(target - ring_cyc) * ring_period;
+      target = ring_cyc + 1;
+      while (ring_edge_time(target) - (d + 7.0) * clk_period < $realtime) target = target + 1;
+      edge_time = ring_edge_time(target);
       release_time = edge_time - (d + 0.05 + 0.9 * rand01()) * clk_period;
       last_rise = clk_rise_after(release_time) - 2.0 * clk_half;
       fall = last_rise - (3.0 + 0.05 + 0.9 * rand01()) * clk_period;
       update_edge = target;
       core_reset_at(fall, 4, (release_time - last_rise) / clk_period);
-      while (ring_cyc < target) @(posedge ring_clk);
-      update_edge = -1;
-      wait_results(1);
+      ring_update_at(target);
+      fork
+        wait_results(1);
+        begin
+          while (!ring_idle()) @(negedge ring_clk);
+          ring_load_config((k == a) ? b : a);
+        end
+      join
+      if (edge_time - rst_rise_time <= 64.0 * clk_period + ring_period) begin
+        newest = newest + 1;
+        if (gen_config[floor_gen] != k) begin
+          fail($sformatf("ring update %0.1f clk cycles after rst_n rose, before the core could ask for its copy: CU 0 used configuration %0d, expected the update's configuration %0d",
+                         (edge_time - rst_rise_time) / clk_period, gen_config[floor_gen], k));
+        end
+      end
       k = (k == a) ? b : a;
-      repeat (20) @(posedge ring_clk);
       if (!quiet) $display("update %0d clk cycles after rst_n rose: done", d);
     end
     finish_case();
+    $display("%0d updates ahead of the copy request, each taken by the first CU; %0d core resets held to the copy's wait", newest, copy_waits_checked);
   endtask
 
-  // A minimum ring reset placed in each ring_clk cycle of a transfer, at drifting clk phases
+  // A minimum ring reset placed in each clk cycle around a ring update's transfer, at drifting clk
+  // phases. By default the resets fall from two ring_clk periods before the update edge to four after
+  // it, and so act at the second to the seventh edge after it. A reset that falls less than two periods
+  // before the update edge still lets the ring port take the update, whose transfer may or may not
+  // reach the core before the reset cuts it.
   task automatic test_xfer_ring();
     int a;
     int b;
+    int first;
     int last;
+    int n;
+    longint target;
     realtime edge_time;
+    logic [RING_BITS-1:0] bits;
     power_up(8, 6, 1'b1);
     pick_two(a, b);
-    last = (sweep_last < 0) ? 95 : sweep_last;
-    for (int d = sweep_first; d <= last; d += sweep_step) begin
+    first = sweep_first;
+    last = sweep_last;
+    if (!$test$plusargs("sweep_last=")) begin
+      first = int'($floor(-2.0 * ring_period / clk_period - 0.05)) + 1;
+      last = int'($floor(4.0 * ring_period / clk_period - 0.95));
+    end
+    n = 0;
+    for (int d = first; d <= last; d += sweep_step) begin
       // The case is nearly through: finish it and start it again from CU 0
       if (res_count >= num_cus - 1) begin
         finish_case();
@@ -1354,19 +1394,31 @@ module mmvd_tb;
         res_force = 1'b0;
         wait_ready_back();
       end
-      ring_load_config(((d / sweep_step) % 2) ? a : b);
-      ring_update_now();
-      edge_time = ring_last_rise;
-      #(edge_time + (d + 0.05 + 0.9 * rand01()) * clk_period - $realtime);
-      ring_reset_fall();
-      repeat (4) @(posedge ring_clk);
-      #(ring_period * (0.05 + 0.45 * rand01()));
-      ring_reset_rise();
+      bits = ring_cfg[(n % 2) ? a : b][RING_BITS-1:0];
+      ring_load(bits);
+      @(posedge ring_clk);
+      #(0.001);
+      target = ring_cyc + 3;
+      edge_time = ring_edge_time(target);
+      fork
+        begin
+          ring_update_at(target);
+          if (!ring_rst_n && target - ring_fall_cyc < 4) void'(new_gen(bits, edge_time, NEVER));
+        end
+        begin
+          #(edge_time + (d + 0.05 + 0.9 * rand01()) * clk_period - $realtime);
+          ring_reset_fall();
+          repeat (4) @(posedge ring_clk);
+          #(ring_period * (0.05 + 0.45 * rand01()));
+          ring_reset_rise();
+        end
+      join
       ring_wait_active();
+      n = n + 1;
       if (!quiet) $display("ring reset %0d clk cycles after the update: done", d);
     end
     finish_case();
-    if (sweep_first == 0 && sweep_last < 0 && scan_stretches == 0) fail("the full sweep never started the case again, so scan mode was never entered");
+    if (!$test$plusargs("sweep_last=") && scan_stretches == 0) fail("the full sweep never started the case again, so scan mode was never entered");
     $display("%0d scan stretches, each followed by a core reset", scan_stretches);
   endtask
 
