@@ -75,8 +75,8 @@
       "+test=reset_core +case=reset +seed=6",
       "+test=reset_ring +case=reset +seed=7",
       "+test=reset_min +case=reset +seed=8",
-      "+test=xfer_core +case=reset +seed=9",
-      "+test=xfer_update +case=reset +seed=10 +sweep_first=40 +sweep_last=136",
+      "+test=xfer_core +case=reset +seed=9 +sweep_first=0 +sweep_last=72",
+      "+test=xfer_update +case=reset +seed=10 +sweep_first=0 +sweep_last=175",
       "+test=xfer_ring +case=mix +seed=11"
     ]
   },
