@@ -558,8 +558,8 @@ $(C0_SRC)/rtl/files.f: $(C0_DIR)/src.key $(B0_DIR)/src2/rtl/files.f
 
 # C0's design description for sign-off: B0's, with clk at 0.800 ns in the clocks and in every bench run.
 # At 800 ps a ring_clk cycle is 12.5 clk cycles. An update's transfer ends 75 clk cycles after its edge,
-# and the transfer that the core's copy request starts ends up to 181 clk cycles after rst_n rises, so the
-# core reset sweep runs from 0 to 76 and the ring update sweep from 0 to 181.
+# and the transfer that the core's copy request starts ends at most 180.2 clk cycles after rst_n rises, so
+# the core reset sweep runs from 0 to 76 and the ring update sweep from 0 to 181.
 $(C0_DIR)/design.json: $(C0_SRC)/rtl/files.f scripts/b0_design.py
 	python3 scripts/b0_design.py --period-ns 0.800 --sdc-dir constraints/c0 --sweep xfer_core=0:76 --sweep xfer_update=0:181 $(C0_SRC) $@
 
