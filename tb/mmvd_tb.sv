@@ -420,6 +420,26 @@ module mmvd_tb;
     last_progress = $realtime;
   endtask
 
+  // The core asks for its copy only after its wait of 64 clk cycles, and the ring side needs at
+  // least one ring_clk period to answer. A scan shift can leave a request behind in the core's
+  // registers, so the first reset after one is not held to this.
+  bit scan_since_reset = 1'b0;
+  int copy_waits_checked = 0;
+
+  task automatic check_copy_wait();
+    realtime soonest;
+    soonest = rst_rise_time + 64.0 * clk_period + ring_period;
+    if (rst_fall_idle && !scan_since_reset) begin
+      copy_waits_checked = copy_waits_checked + 1;
+      if (clk_last_rise < soonest) begin
+        fail($sformatf("a ready rose at %0t, %0.1f ns (%0.1f clk cycles) after rst_n rose with the ring side idle, earlier than 64 clk cycles and one ring_clk period (%0.1f ns) allow: desc_ready %b fill_ready %b org_ready %b",
+                       clk_last_rise, clk_last_rise - rst_rise_time, (clk_last_rise - rst_rise_time) / clk_period,
+                       soonest - rst_rise_time, desc_ready, fill_ready, org_ready));
+      end
+    end
+    scan_since_reset = 1'b0;
+  endtask
+
   // Checks made at each falling edge on what the array shows for the coming rising edge
   task automatic check_core_outputs();
     logic any_ready;
@@ -444,6 +464,7 @@ module mmvd_tb;
         fail($sformatf("a ready rose %0.1f ns after rst_n rose, before ring_clk could answer the configuration copy (%0d ring_clk edges since rst_n fell): desc_ready %b fill_ready %b org_ready %b",
                        $realtime - rst_rise_time, ring_edges_since_fall, desc_ready, fill_ready, org_ready));
       end
+      if (any_ready) check_copy_wait();
       if (any_ready) begin
         awaiting_ready = 1'b0;
         ready_back_time = $realtime;
@@ -658,11 +679,24 @@ module mmvd_tb;
   task automatic ring_update_now();
     @(posedge ring_clk);
     #(0.001);
-    update_edge = ring_cyc + 1;
-    while (ring_cyc < update_edge) @(posedge ring_clk);
-    #(0.001);
+    ring_update_at(ring_cyc + 1);
+  endtask
+
+  // One ring_update at the given ring_clk edge; returns one picosecond after it. The edge count is
+  // read a picosecond after each edge, since the count and this task wake at the same edge.
+  task automatic ring_update_at(input longint target);
+    update_edge = target;
+    while (ring_cyc < target) begin
+      @(posedge ring_clk);
+      #(0.001);
+    end
     update_edge = -1;
   endtask
+
+  // Time of a coming ring_clk edge
+  function automatic realtime ring_edge_time(input longint target);
+    return ring_last_rise + real'(target - ring_cyc) * ring_period;
+  endfunction
 
   // Resets
 
@@ -909,6 +943,7 @@ module mmvd_tb;
     end
     scan_en = 1'b0;
     scan_in = '0;
+    scan_since_reset = 1'b1;
     scan_stretches = scan_stretches + 1;
     if (!quiet) $display("[%0t] scan_en high for %0d clk cycles", $realtime, cycles);
   endtask
@@ -1099,7 +1134,82 @@ module mmvd_tb;
     #(clk_period * (0.05 + 0.9 * rand01()));
     core_reset_rise();
     res_force = 1'b0;
+    wait_results(1);
+    update_in_copy_wait(a, b);
     finish_case();
+    $display("%0d core resets held to the copy's wait", copy_waits_checked);
+  endtask
+
+  // Configuration a active and b shifted in, then a minimum core reset with the ring side idle and
+  // an update at the first ring_clk edge at least 24 clk cycles after the release. The core asks for
+  // its copy only after its wait, when the holding register already holds b. The reset's last clk edge
+  // is placed 0.1 to 0.5 ns ahead of a ring_clk edge, where a request raised during the reset would
+  // reach the ring side soonest.
+  task automatic update_in_copy_wait(input int a, input int b);
+    longint target;
+    realtime last_rise;
+    realtime release_time;
+    ring_load_config(a);
+    ring_update_now();
+    wait_landed();
+    ring_load_config(b);
+    @(posedge ring_clk);
+    #(0.001);
+    target = ring_cyc + 2;
+    last_rise = clk_rise_after(ring_edge_time(target) - 0.1) - 2.0 * clk_half;
+    while (ring_edge_time(target) - last_rise > 0.5 && target < ring_cyc + 40) begin
+      target = target + 1;
+      last_rise = clk_rise_after(ring_edge_time(target) - 0.1) - 2.0 * clk_half;
+    end
+    release_time = last_rise + (0.8 + 0.15 * rand01()) * clk_period;
+    core_reset_at(last_rise - (3.05 + 0.9 * rand01()) * clk_period, 4, (release_time - last_rise) / clk_period);
+    target = ring_cyc + 1;
+    while (ring_edge_time(target) < rst_rise_time + 24.0 * clk_period) target = target + 1;
+    ring_update_at(target);
+    if (!quiet) $display("[%0t] update %0.1f clk cycles after rst_n rose", $realtime, (ring_last_rise - rst_rise_time) / clk_period);
+    wait_results(1);
+    if (gen_config[floor_gen] != b) begin
+      fail($sformatf("update %0.1f clk cycles after rst_n rose, during the core's wait: CU 0 used configuration %0d, expected the update's configuration %0d",
+                     (ring_edge_time(target) - rst_rise_time) / clk_period, gen_config[floor_gen], b));
+    end
+  endtask
+
+  // Configuration k active, then a minimum core reset, and a minimum ring reset that falls 21 to 26
+  // clk cycles after the release and just after a ring_clk edge. It acts four edges later, close to the
+  // end of the core's wait and before the core's request can reach the ring side, so the ring side
+  // loads its holding register with the reset values first and the first CU must use them.
+  task automatic ring_reset_in_copy_wait();
+    int k;
+    longint target;
+    realtime edge_time;
+    realtime release_time;
+    realtime last_rise;
+    k = -1;
+    for (int c = 0; c < num_configs && k < 0; c++) begin
+      if (c != reset_config && expect_mem[c][0] != expect_mem[reset_config][0]) k = c;
+    end
+    if (k < 0) fail($sformatf("case %s has no configuration whose CU 0 result differs from the ring's reset values", case_name));
+    ring_load_config(k);
+    ring_update_now();
+    wait_landed();
+    @(posedge ring_clk);
+    #(0.001);
+    target = ring_cyc + 5;
+    edge_time = ring_edge_time(target);
+    release_time = edge_time - (21.0 + 4.0 * rand01()) * clk_period;
+    last_rise = clk_rise_after(release_time) - 2.0 * clk_half;
+    core_reset_at(last_rise - (3.05 + 0.9 * rand01()) * clk_period, 4, (release_time - last_rise) / clk_period);
+    #(edge_time + (0.05 + 0.45 * rand01()) * clk_period - $realtime);
+    ring_reset_fall();
+    repeat (4) @(posedge ring_clk);
+    #(ring_period * (0.05 + 0.45 * rand01()));
+    ring_reset_rise();
+    wait_results(1);
+    if (gen_config[floor_gen] != reset_config) begin
+      fail($sformatf("ring reset falling %0.1f clk cycles after rst_n rose, during the core's wait: CU 0 used configuration %0d, expected the ring's reset values (configuration %0d)",
+                     (ring_fall_time - rst_rise_time) / clk_period, gen_config[floor_gen], reset_config));
+    end
+    ring_wait_active();
   endtask
 
   // Ring reset alone in traffic: the core keeps its configuration and its results
@@ -1132,7 +1242,10 @@ module mmvd_tb;
     res_force = 1'b0;
     if (reset_config < 0) fail($sformatf("case %s has no results under the ring's reset values", case_name));
     core_reset(4);
+    wait_results(1);
+    ring_reset_in_copy_wait();
     finish_case();
+    $display("%0d core resets held to the copy's wait", copy_waits_checked);
   endtask
 
   // Both resets at their minimum lengths, alone and together, from a random start
@@ -1149,15 +1262,20 @@ module mmvd_tb;
     wait_all_valid();
     both_resets();
     res_force = 1'b0;
+    wait_results(1);
+    ring_reset_in_copy_wait();
     finish_case();
+    $display("%0d core resets held to the copy's wait", copy_waits_checked);
   endtask
 
-  // A minimum core reset placed in each clk cycle of a configuration transfer
+  // A minimum core reset placed in each clk cycle of a configuration transfer, from the update's own
+  // ring_clk edge on
   task automatic test_xfer_core();
     int a;
     int b;
     int k;
     int last;
+    longint target;
     realtime edge_time;
     power_up(8, 6, 1'b1);
     pick_two(a, b);
@@ -1165,25 +1283,35 @@ module mmvd_tb;
     ring_load_config(k);
     last = (sweep_last < 0) ? 84 : sweep_last;
     for (int d = sweep_first; d <= last; d += sweep_step) begin
-      ring_update_now();
-      edge_time = ring_last_rise;
+      @(posedge ring_clk);
+      #(0.001);
+      target = ring_cyc + 1;
+      edge_time = ring_edge_time(target);
       k = (k == a) ? b : a;
       fork
         core_reset_at(edge_time + (d + 0.05 + 0.9 * rand01()) * clk_period, 4, 0.05 + 0.9 * rand01());
-        ring_load_config(k);
+        begin
+          ring_update_at(target);
+          ring_load_config(k);
+        end
       join
       wait_results(1);
       if (!quiet) $display("core reset %0d clk cycles after the update: done", d);
     end
     finish_case();
+    $display("%0d core resets held to the copy's wait", copy_waits_checked);
   endtask
 
-  // A ring update placed in each clk cycle of the copy that a core reset asks for
+  // A ring update placed in each clk cycle from a core reset's release to the end of the transfer
+  // that the core's copy request starts. An update no later than 64 clk cycles and one ring_clk period
+  // after the release is in the holding register before the request can reach the ring side, so the
+  // first CU must use it. The next configuration is shifted in while that CU runs.
   task automatic test_xfer_update();
     int a;
     int b;
     int k;
     int last;
+    int newest;
     realtime release_time;
     realtime edge_time;
     realtime last_rise;
@@ -1193,37 +1321,65 @@ module mmvd_tb;
     pick_two(a, b);
     k = b;
     last = (sweep_last < 0) ? 96 : sweep_last;
+    newest = 0;
+    ring_load_config(k);
     for (int d = sweep_first; d <= last; d += sweep_step) begin
-      ring_load_config(k);
       @(posedge ring_clk);
       #(0.001);
-      target = ring_cyc + 3 + (d + 8) / 11;
-      edge_time = ring_last_rise + real'(target - ring_cyc) * ring_period;
+      target = ring_cyc + 1;
+      while (ring_edge_time(target) - (d + 7.0) * clk_period < $realtime) target = target + 1;
+      edge_time = ring_edge_time(target);
       release_time = edge_time - (d + 0.05 + 0.9 * rand01()) * clk_period;
       last_rise = clk_rise_after(release_time) - 2.0 * clk_half;
       fall = last_rise - (3.0 + 0.05 + 0.9 * rand01()) * clk_period;
       update_edge = target;
       core_reset_at(fall, 4, (release_time - last_rise) / clk_period);
-      while (ring_cyc < target) @(posedge ring_clk);
-      update_edge = -1;
-      wait_results(1);
+      ring_update_at(target);
+      fork
+        wait_results(1);
+        begin
+          while (!ring_idle()) @(negedge ring_clk);
+          ring_load_config((k == a) ? b : a);
+        end
+      join
+      if (edge_time - rst_rise_time <= 64.0 * clk_period + ring_period) begin
+        newest = newest + 1;
+        if (gen_config[floor_gen] != k) begin
+          fail($sformatf("ring update %0.1f clk cycles after rst_n rose, before the core could ask for its copy: CU 0 used configuration %0d, expected the update's configuration %0d",
+                         (edge_time - rst_rise_time) / clk_period, gen_config[floor_gen], k));
+        end
+      end
       k = (k == a) ? b : a;
-      repeat (20) @(posedge ring_clk);
       if (!quiet) $display("update %0d clk cycles after rst_n rose: done", d);
     end
     finish_case();
+    $display("%0d updates ahead of the copy request, each taken by the first CU; %0d core resets held to the copy's wait", newest, copy_waits_checked);
   endtask
 
-  // A minimum ring reset placed in each ring_clk cycle of a transfer, at drifting clk phases
+  // A minimum ring reset placed in each clk cycle around a ring update's transfer, at drifting clk
+  // phases. By default the resets fall from two ring_clk periods before the update edge to four after
+  // it, and so act at the second to the seventh edge after it. A reset that falls less than two periods
+  // before the update edge still lets the ring port take the update, whose transfer may or may not
+  // reach the core before the reset cuts it.
   task automatic test_xfer_ring();
     int a;
     int b;
+    int first;
     int last;
+    int n;
+    longint target;
     realtime edge_time;
+    logic [RING_BITS-1:0] bits;
     power_up(8, 6, 1'b1);
     pick_two(a, b);
-    last = (sweep_last < 0) ? 95 : sweep_last;
-    for (int d = sweep_first; d <= last; d += sweep_step) begin
+    first = sweep_first;
+    last = sweep_last;
+    if (!$test$plusargs("sweep_last=")) begin
+      first = int'($floor(-2.0 * ring_period / clk_period - 0.05)) + 1;
+      last = int'($floor(4.0 * ring_period / clk_period - 0.95));
+    end
+    n = 0;
+    for (int d = first; d <= last; d += sweep_step) begin
       // The case is nearly through: finish it and start it again from CU 0
       if (res_count >= num_cus - 1) begin
         finish_case();
@@ -1238,19 +1394,31 @@ module mmvd_tb;
         res_force = 1'b0;
         wait_ready_back();
       end
-      ring_load_config(((d / sweep_step) % 2) ? a : b);
-      ring_update_now();
-      edge_time = ring_last_rise;
-      #(edge_time + (d + 0.05 + 0.9 * rand01()) * clk_period - $realtime);
-      ring_reset_fall();
-      repeat (4) @(posedge ring_clk);
-      #(ring_period * (0.05 + 0.45 * rand01()));
-      ring_reset_rise();
+      bits = ring_cfg[(n % 2) ? a : b][RING_BITS-1:0];
+      ring_load(bits);
+      @(posedge ring_clk);
+      #(0.001);
+      target = ring_cyc + 3;
+      edge_time = ring_edge_time(target);
+      fork
+        begin
+          ring_update_at(target);
+          if (!ring_rst_n && target - ring_fall_cyc < 4) void'(new_gen(bits, edge_time, NEVER));
+        end
+        begin
+          #(edge_time + (d + 0.05 + 0.9 * rand01()) * clk_period - $realtime);
+          ring_reset_fall();
+          repeat (4) @(posedge ring_clk);
+          #(ring_period * (0.05 + 0.45 * rand01()));
+          ring_reset_rise();
+        end
+      join
       ring_wait_active();
+      n = n + 1;
       if (!quiet) $display("ring reset %0d clk cycles after the update: done", d);
     end
     finish_case();
-    if (sweep_first == 0 && sweep_last < 0 && scan_stretches == 0) fail("the full sweep never started the case again, so scan mode was never entered");
+    if (!$test$plusargs("sweep_last=") && scan_stretches == 0) fail("the full sweep never started the case again, so scan mode was never entered");
     $display("%0d scan stretches, each followed by a core reset", scan_stretches);
   endtask
 
