@@ -76,8 +76,15 @@ named by their plusargs in design.json; cases are folders of tests/cases/.
      - medium
      - The core asks for a copy through the handshake and keeps its readies low until it lands; the holding
        register is stable while a transfer is outstanding; a later update waits behind a pending flag.
-     - ``test=xfer_core`` and ``test=xfer_update`` (a core reset and a ring update in each clk cycle of a
-       transfer), ``test=ring``
+     - ``test=xfer_update`` (a ring update in each clk cycle from a core reset's release to the end of the
+       transfer that the core's copy request starts), ``test=xfer_core`` (a core reset in each clk cycle of an
+       update's transfer from its edge on), ``test=xfer_ring`` (a ring reset acting at the second to the seventh
+       ``ring_clk`` edge after an update's edge), each at its revision's clock; ``test=reset_core``,
+       ``test=reset_ring`` and ``test=reset_min`` (no ready before 64 clk cycles and one ``ring_clk`` period
+       after the release, and an update or a ring reset during the wait reaches the first CU); ``test=ring``.
+       Not reached: a ring reset acting at the first edge after an update's edge, which the port already
+       ignores, and a ring reset against a transfer started by the copy request or a remembered update
+       (runs/transfer_sweeps.rst)
    * - R10
      - The macros' Liberty charges every clock edge, so with the specification's power added macro power reached
        115 mW.
@@ -95,7 +102,10 @@ named by their plusargs in design.json; cases are folders of tests/cases/.
      - high
      - A refused CU still takes its 668 fill beats and 16 rows, which are discarded, and its error result leaves
        in descriptor order (interface, Handshakes and Descriptor).
-     - ``test=mix`` on case mix: the CU after each refused descriptor is checked against the model
+     - ``test=mix`` on case mix: the CU after each refused descriptor is checked against the model.
+       ``test=ring`` with case refused: a CU taken behind a refused one keeps the configuration active at its
+       arrival, a source three descriptors behind a refused CU is served, refused CUs in a row and in either
+       slot, beats before the descriptor, and a take in the cycle of a refused CU's start
    * - S2
      - An asynchronous clear of the readies can change them inside the neighbour's setup window, and clearing from
        a synchronizer's first stage spreads a possibly metastable value over long wires.
@@ -228,7 +238,6 @@ and against the budgets at 800 ps.
        cycles a ring_clk cycle, not 12.5.
      - low
      - C0's design description gives clk at 0.800 ns and every run +period_ns=0.800. The ring update sweep runs
-       from 0 to 143 cycles, past the transfer's last cycle at 800 ps (142). Two gaps stay, which no plusarg of
-       the bench can close: the core-reset sweep starts 12.5 cycles after the update edge, and the ring-reset
-       sweep reaches only the last two ring edges of a transfer.
-     - C0's bench runs at 800 ps; the sweep ranges in runs/c0_closure.rst
+       from 0 to 181 cycles, past the end at 800 ps of the transfer that the copy request starts (180.0), and the
+       ring-reset sweep's range is derived from both periods. The gaps are those of R9, at every clock.
+     - C0's bench runs at 800 ps; the sweep ranges in runs/transfer_sweeps.rst

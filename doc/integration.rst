@@ -12,6 +12,11 @@ interface's section Revision B0. C0 is B0's function laid out afresh for a clk o
 and pin order are A0's, and its ports behave in every cycle as B0's, so a core takes it in the same slot. Its
 macros, grid and clock tree are its own, and its timing models and power differ (section Revision C0).
 
+Release 1.4 lays all three out again from RTL in which a refused descriptor no longer holds up the next one and the
+core asks for its configuration copy after its 64-cycle wait. The pins of every revision are those of release 1.3,
+copied from flow/a0_pins.def, so a core's floorplan and routing to the block need no change. The views of release
+1.3 must be replaced by those of release 1.4, since the netlists, parasitics and timing models changed.
+
 Outline and pins
 ----------------
 

@@ -188,3 +188,77 @@ simulator on C0's sources with a monitor outside the project:
 
 The bench's ``ring_update_now`` returns one ring cycle after the update edge, so every sweep's step 0 is 12.5 clk
 cycles after it; that is the cause of the xfer_core gap.
+
+Release 1.4: the mended RTL
+---------------------------
+
+The sequencer and configuration-copy mends (commit 6132e5d) changed A0's netlist, so all three revisions were laid
+out again. Every run used 8 flow threads; figures are the flow's own extraction after the ECO stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - setup SS (ps)
+     - hold FF (ps)
+     - port registers (ps from mean, slow / fast)
+     - placement
+     - outcome
+   * - T10
+     - release 1.3's flow on the mended RTL, A0's pins as the pin placer now put them
+     - -13.9
+     - +4.3
+     - 22.8 / 34.4
+     - 46.52%
+     - fails: the fill skid hung below a single-fanout tree buffer, 29.6 ps after the mean at FF, and hold
+       repair padded the fill inputs by about 140 ps at SS
+   * - T11
+     - T10 with the single-fanout step of ac4ddc8 (bound 15 ps)
+     - +10.0
+     - +4.8
+     - 26.4 / 34.7
+     - 46.52%
+     - closes in the flow; A0's pins had moved (554 of 785 against release 1.3)
+   * - T12
+     - T11 with release 1.3's pins, which A0 now copies
+     - +10.0
+     - +5.8
+     - 14.4 / 15.0
+     - 46.52%
+     - fails check_floorplan: utilization over the 46.5% band
+   * - T13
+     - T12 without the step
+     - +10.8
+     - +5.2
+     - 16.8 / 25.5
+     - 46.52%
+     - fails check_floorplan, as T12
+   * - T14
+     - T12 with setup repair at placement on failing paths alone
+     - -13.6
+     - +3.5
+     - 21.0 / 30.1
+     - 46.36%
+     - fails: placement ended 55.3 ps short with ideal clocks, and the tree stage could not make it up
+   * - T15
+     - T12 with synthesis at the higher effort
+     - +11.0
+     - +5.3
+     - 40.9 / 15.1
+     - 46.17%
+     - fails the port bound: the step took 27 buffers out and left 12 bank write registers 40.9 ps before the
+       mean at SS
+   * - T16
+     - T15 without the step
+     - +10.1
+     - +5.4
+     - 9.2 / 16.6
+     - 46.17%
+     - kept
+
+The mended RTL adds ten registers to the sequencer, but synthesis at 800 ps came out 107.6 um2 larger, 87.6 of them
+in the lanes, whose RTL did not change: the synthesis's result depends on the order in which it meets the gates,
+and the new text drew another. Placement held 46.52% of the L against 46.20% in release 1.3. The higher effort
+builds both efforts and keeps the better, 79,701 cells and 26,927.0 um2 (against 82,074 and 27,088.0), in 41 s
+instead of 23. A0 keeps the default effort (46.07%).
