@@ -1,6 +1,80 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 mends two sequencing faults in the RTL that A0, B0 and C0 share, and lays out and signs off all three
+again. Its design, scripts and bench are those of commit 951602c.
+
+* A refused descriptor no longer holds up the next one. The CU after a refused CU is taken as it arrives and is
+  evaluated with the configuration active then, and a source that sends a CU's beats only after later
+  descriptors are accepted is served. Results still leave in descriptor order.
+* After a core reset the core asks for its configuration copy once its 64-cycle wait has ended, so an update or a
+  ring reset during the wait reaches the first CU. The readies now rise about 100 clk cycles after the release
+  (68 before), never sooner than 64 cycles and one ``ring_clk`` period.
+* Streams of valid CUs keep their cycles (workload: 6,259 cycles in A0, 6,311 in B0 and C0).
+* Every revision keeps release 1.3's pins. C0's synthesis takes the higher effort, which keeps its placement
+  within the utilization band at 46.17%.
+* The bench checks both faults, and its transfer sweeps now cover every clk cycle of a transfer at each revision's
+  clock, except the cases listed below (runs/transfer_sweeps.rst).
+* The proof against release 1.0's RTL (``make equiv-release-1.0``) takes the two mended files from this release.
+* The hand-off views of release 1.3 must be replaced: netlists, parasitics and timing models changed.
+
+Sign-off figures (runs/release_1_4.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A0
+     - B0
+     - C0
+   * - setup SS / TT / FF (ps)
+     - +10.3 / +136.8 / +201.8
+     - +10.1 / +137.1 / +200.7
+     - +14.7 / +125.1 / +177.0
+   * - hold SS / TT / FF (ps)
+     - +11.7 / +9.5 / +4.7
+     - +19.1 / +15.1 / +4.7
+     - +18.7 / +13.7 / +3.5
+   * - port skew, clock skew (ps)
+     - 34.1, 55.2
+     - 34.0, 55.0
+     - 17.5, 38.1
+   * - workload power (mW, TT)
+     - 109.4
+     - 109.5
+     - 118.6
+   * - cell area (um2)
+     - 17,010.7
+     - 17,025.3
+     - 17,165.3
+   * - hold-repair cells
+     - 3,062
+     - 3,062 (A0's)
+     - 1,955
+
+The runs on a clean clone of 951602c ended:
+
+::
+
+    A0: SIGNOFF PASS mmvd: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    B0: SIGNOFF PASS mmvd_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    C0: SIGNOFF PASS mmvd_c0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Known limits of release 1.4
+---------------------------
+
+* A ring reset acting at the first ``ring_clk`` edge after an update's edge is not tested: the port already
+  ignores that update, so no transfer starts. Transfers started by the core's copy request or by a remembered
+  update are not swept against a ring reset. Both hold for A0, B0 and C0.
+* The refused-descriptor test that meets a take with a refused start covers four offsets, with the refused CU
+  in slot 0 and the take into slot 1, and relies on the mended sequencer's one-cycle wait.
+* The bench's twelve runs take about 44 s on a shared machine, over the 40 s that sign-off advises.
+* The release bars were not run for this release.
+* The SRAMs are timed on typical views with a derate, as before.
+
 Release 1.3
 -----------
 

@@ -393,3 +393,47 @@ says sign-off. Overflow is that of the global route.
      - as the whole runs
      - own bench 29 of 30 mutants in each; record check 18 of 18 in each; SIGNOFF PASS (C0's on a second run, the first stopped for lack of memory)
      - release_1_3.rst
+   * - C0 trials on the mended RTL, T10 to T16
+     - 6132e5d to 78543dc
+     - 3
+     - ECO stage of each trial
+     - -13.9 to +11.0 (flow's extraction); kept T16 +10.1
+     - 0 in T16
+     - +3.5 to +5.8 (FF); T16 +5.4
+     - 0
+     - not checked
+     - T12, T13 fail the utilization band (46.52%); T16 46.17% with synthesis at the higher effort
+     - c0_closure.rst
+   * - release run of release 1.4, A0 (beside C0's)
+     - 951602c
+     - 3
+     - GDS, views, own checks and whole sign-off (--record)
+     - +10.3 at sign-off (SS)
+     - 0
+     - +4.7 at sign-off (FF)
+     - 0
+     - 0 router violations, drc and lvs pass
+     - 17,011 cell area, 47.05% of the L; 3,062 hold-repair cells; release 1.3's pins; SIGNOFF PASS
+     - release_1_4.rst
+   * - release run of release 1.4, C0 (sign-off run a second time, alone)
+     - 951602c
+     - 3
+     - GDS, views, own checks and whole sign-off (--record)
+     - +14.7 at sign-off (SS)
+     - 0
+     - +3.5 at sign-off (FF)
+     - 0
+     - 0 router violations, drc and lvs pass
+     - 17,165 cell area, 47.29% of the L; 1,955 hold-repair cells; first sign-off process out of memory beside A0's; SIGNOFF PASS
+     - release_1_4.rst
+   * - release run of release 1.4, B0 (after C0's)
+     - 951602c
+     - 3
+     - both ECOs, views, own checks and whole sign-off (--record)
+     - +10.1 at sign-off (SS)
+     - 0
+     - +4.7 at sign-off (FF)
+     - 0
+     - 0 router violations, drc and lvs pass
+     - 17,025.3 cell area; ECOs 70 and 38 cells added, none moved or resized; SIGNOFF PASS mmvd_b0
+     - release_1_4.rst
