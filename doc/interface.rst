@@ -213,11 +213,11 @@ takes one result a CU without a bubble, and each result is presented until it is
 Register ring
 -------------
 
-The ring is a 146-bit shift register (147 bits in revision B0) on ``ring_clk``. At a rising edge with ``ring_shift`` high the chain moves
-one place toward bit 0: bit 145 takes ``ring_sdi`` and bit 0 leaves on ``ring_sdo``, which is the chain's bit 0
-held in a register. So the bit shifted in first ends at bit 0 after 146 edges. At an edge with ``ring_update``
-high and ``ring_shift`` low the chain's contents become the new configuration (below). ``ring_update`` with
-``ring_shift`` high is ignored.
+The ring is a 146-bit shift register (147 bits in revision B0) on ``ring_clk``. At a rising edge with ``ring_shift``
+high the chain moves one place toward bit 0: bit 145 takes ``ring_sdi`` and bit 0 leaves on ``ring_sdo``, which is
+the chain's bit 0 held in a register. So the bit shifted in first ends at bit 0 after 146 edges. At an edge with
+``ring_update`` high and ``ring_shift`` low the chain's contents become the new configuration (below).
+``ring_update`` with ``ring_shift`` high is ignored.
 
 .. list-table::
    :header-rows: 1
@@ -246,15 +246,15 @@ high and ``ring_shift`` low the chain's contents become the new configuration (b
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A ring update copies the chain into a holding register on the ring side and starts a transfer to the core. The
-core copies the holding register into its active configuration, which takes about four ``ring_clk`` cycles from
-the update. The holding register never changes while a transfer is outstanding. An update that comes while one is
+A ring update copies the chain into a holding register on the ring side and starts a transfer to the core. The core
+copies the holding register into its active configuration, which takes about four ``ring_clk`` cycles from the
+update. The holding register never changes while a transfer is outstanding. An update that comes while one is
 outstanding is remembered (one deep) and is taken when the transfer ends, with the chain's contents at that time.
 
-Each CU is evaluated with the active configuration at the moment the sequencer takes its descriptor from the
-input buffer, which it does once the CU two places ahead has returned its result. A CU taken before an update's
-transfer has landed uses the older configuration. Ordering is free only in that sense: once a CU has used a
-configuration, every later CU uses it or a newer one.
+Each CU is evaluated with the active configuration at the moment the sequencer takes its descriptor from the input
+buffer, which it does once the CU two places ahead has returned its result. A CU taken before an update's transfer
+has landed uses the older configuration. Ordering is free only in that sense: once a CU has used a configuration,
+every later CU uses it or a newer one.
 
 Resets
 ------
@@ -288,11 +288,13 @@ the holding register, and keeps every ready low until the copy has landed, about
 then CU 0 again: the sources must restart their streams at a CU boundary, since beats of a CU that was in flight
 are not kept.
 
-Ring reset alone. The chain returns to its reset values and the ring ignores ``ring_shift`` and
-``ring_update`` until the reset has ended. A remembered update is dropped. A transfer in flight is allowed to end
-on the core's side: once the ring side sees the core's acknowledge low after the reset, it loads the holding
-register with the chain's reset values but starts no transfer, so the core keeps its configuration until the next
-ring update, or until a core reset asks for a copy. The core's traffic is not disturbed.
+Ring reset alone. Counting the first rising ``ring_clk`` edge after ``ring_rst_n`` falls as edge 1, a shift or an
+update still acts at edges 1 and 2 and none acts from edge 3; ``ring_sdo`` is 0 after edge 3, and the chain takes
+its reset values at edge 4 (each one edge later when ``ring_rst_n`` falls within a setup time of edge 1). The ring
+ignores ``ring_shift`` and ``ring_update`` until the reset has ended. A remembered update is dropped. A transfer in
+flight is allowed to end on the core's side: once the ring side sees the core's acknowledge low after the reset, it
+loads the holding register with the chain's reset values but starts no transfer, so the core keeps its configuration
+until the next ring update, or until a core reset asks for a copy. The core's traffic is not disturbed.
 
 Both together. From a random state, holding both resets low for their minimum times, starting together, gives
 the reset state of each side. The core's wait of 64 cycles outlasts a request left over from the random state,
