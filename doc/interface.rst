@@ -290,11 +290,12 @@ are not kept.
 
 Ring reset alone. Counting the first rising ``ring_clk`` edge after ``ring_rst_n`` falls as edge 1, a shift or an
 update still acts at edges 1 and 2 and none acts from edge 3; ``ring_sdo`` is 0 after edge 3, and the chain takes
-its reset values at edge 4 (each one edge later when ``ring_rst_n`` falls within a setup time of edge 1). The ring
-ignores ``ring_shift`` and ``ring_update`` until the reset has ended. A remembered update is dropped. A transfer in
-flight is allowed to end on the core's side: once the ring side sees the core's acknowledge low after the reset, it
-loads the holding register with the chain's reset values but starts no transfer, so the core keeps its configuration
-until the next ring update, or until a core reset asks for a copy. The core's traffic is not disturbed.
+its reset values at edge 4 (each one edge later when ``ring_rst_n`` falls within a setup time of edge 1). Shifts and
+updates are ignored at the first three ``ring_clk`` edges after ``ring_rst_n`` rises and act from the fourth (the
+fifth when it rises within a setup time of the first). A remembered update is dropped. A transfer in flight is
+allowed to end on the core's side: once the ring side sees the core's acknowledge low after the reset, it loads the
+holding register with the chain's reset values but starts no transfer, so the core keeps its configuration until the
+next ring update, or until a core reset asks for a copy. The core's traffic is not disturbed.
 
 Both together. From a random state, holding both resets low for their minimum times, starting together, gives
 the reset state of each side. The core's wait of 64 cycles outlasts a request left over from the random state,
