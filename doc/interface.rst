@@ -215,9 +215,10 @@ Register ring
 
 The ring is a 146-bit shift register (147 bits in revision B0) on ``ring_clk``. At a rising edge with ``ring_shift``
 high the chain moves one place toward bit 0: bit 145 takes ``ring_sdi`` and bit 0 leaves on ``ring_sdo``, which is
-the chain's bit 0 held in a register. So the bit shifted in first ends at bit 0 after 146 edges. At an edge with
-``ring_update`` high and ``ring_shift`` low the chain's contents become the new configuration (below).
-``ring_update`` with ``ring_shift`` high is ignored.
+the chain's bit 0 held in a register. So the bit shifted in first ends at bit 0 after 146 edges. Outside a ring
+reset, ``ring_sdo`` changes only at edges with ``ring_shift`` high, so between shifts it holds the bit that left
+last. At an edge with ``ring_update`` high and ``ring_shift`` low the chain's contents become the new configuration
+(below). ``ring_update`` with ``ring_shift`` high is ignored.
 
 .. list-table::
    :header-rows: 1
