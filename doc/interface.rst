@@ -253,9 +253,10 @@ update. The holding register never changes while a transfer is outstanding. An u
 outstanding is remembered (one deep) and is taken when the transfer ends, with the chain's contents at that time.
 
 Each CU is evaluated with the active configuration at the moment the sequencer takes its descriptor from the input
-buffer, which it does once the CU two places ahead has returned its result. A CU taken before an update's transfer
-has landed uses the older configuration. Ordering is free only in that sense: once a CU has used a configuration,
-every later CU uses it or a newer one.
+buffer, which it does once the CU two places ahead has passed its result to the result port (which holds the
+presented result and one more); the sink need not have taken it. A CU taken before an update's transfer has landed
+uses the older configuration. Ordering is free only in that sense: once a CU has used a configuration, every later
+CU uses it or a newer one.
 
 Resets
 ------
