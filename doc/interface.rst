@@ -248,9 +248,10 @@ Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A ring update copies the chain into a holding register on the ring side and starts a transfer to the core. The core
-copies the holding register into its active configuration, which takes about four ``ring_clk`` cycles from the
-update. The holding register never changes while a transfer is outstanding. An update that comes while one is
-outstanding is remembered (one deep) and is taken when the transfer ends, with the chain's contents at that time.
+copies the holding register into its active configuration. The core's copy lands about three ``clk`` cycles after
+the update's ``ring_clk`` edge, and the transfer ends about six ``ring_clk`` cycles after it; an update before then
+is remembered (one deep) and is taken when the transfer ends, with the chain's contents at that time. The holding
+register never changes while a transfer is outstanding.
 
 Each CU is evaluated with the active configuration at the moment the sequencer takes its descriptor from the input
 buffer, which it does once the CU two places ahead has passed its result to the result port (which holds the
