@@ -46,11 +46,13 @@ above M7 or be agreed.
 Clocks and resets
 -----------------
 
-``clk`` runs at 1.188 GHz in functional mode (1.25 GHz in C0) and 100 MHz in scan shift. ``ring_clk`` runs at 100
-MHz and is asynchronous to ``clk``. The configuration handshake needs ``clk`` to be at least four times ``ring_clk``
-in functional mode. Both resets are asynchronous, active low, and synchronized inside on their own clocks. Their
-minimum low times are 4 ``clk`` and 4 ``ring_clk`` cycles. After power-up both resets must start together, so that
-the core's first configuration copy is taken from the ring's reset values.
+``clk`` runs at 1.188 GHz in functional mode (1.25 GHz in C0) and 100 MHz in scan shift. ``ring_clk`` is
+asynchronous to ``clk`` and must run at 100 MHz whenever ``clk`` runs in functional mode; it may not stop or run
+slower, because the power-up rule needs four ``ring_clk`` cycles within the core's 64-cycle wait. The configuration
+handshake needs ``clk`` to be at least four times ``ring_clk`` in functional mode. Both resets are asynchronous,
+active low, and synchronized inside on their own clocks. Their minimum low times are 4 ``clk`` and 4 ``ring_clk``
+cycles. After power-up both resets must start together, so that the core's first configuration copy is taken from
+the ring's reset values.
 
 Port timing
 -----------

@@ -31,7 +31,9 @@ Ports
      - in
      - 1
      -
-     - register ring clock, 100 MHz, asynchronous to ``clk``
+     - register ring clock, asynchronous to ``clk``; it must run at 100 MHz whenever ``clk`` runs in functional
+       mode, and may not stop or run slower, because the power-up rule needs four ``ring_clk`` cycles within the
+       core's 64-cycle wait
    * - ``ring_rst_n``
      - in
      - 1
