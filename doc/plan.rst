@@ -279,6 +279,9 @@ A mirrored candidate needs about 7,300, and a ratio near 0.9 (20 fractional step
      - 4,800
      - 33%
 
+The target is the interval between consecutive results in a stream of back-to-back bi-predicted 16x16 CUs, with
+every source valid and the sink ready in every cycle.
+
 The other shared resources stay below the lanes at every count: the SATD tree takes 8 cycles an 8x8 block (2,048
 a CU), the fill writer one word a cycle (2,660 a CU), and the original rows 96 accesses a CU. The margin takes the
 wait of step 3 on the last base tiles (about one tile a candidate), bank conflicts and the lanes' pipeline.
