@@ -289,9 +289,10 @@ one edge before the rest of the core is cleared from the third. Counting the fir
 ``rst_n`` falls as edge 1, a beat can still move at edges 1 to 3 (edge 4 when ``rst_n`` falls within a setup time
 of edge 1), and it is lost with the rest of the core's state. From edge 5 on no ready and no ``res_valid`` is
 high until the reset has ended. After ``rst_n`` rises the core waits 64 ``clk`` cycles, asks the ring side for a copy of
-the holding register, and keeps every ready low until the copy has landed, about 100 ns after the release. The next descriptor is
-then CU 0 again: the sources must restart their streams at a CU boundary, since beats of a CU that was in flight
-are not kept.
+the holding register, and keeps every ready low until the copy has landed, about 100 ns after the release. A transfer
+that is outstanding when the wait ends is copied at once instead, about 70 clk cycles after the release, and an
+update made behind it lands after that copy. The next descriptor is then CU 0 again: the sources must restart
+their streams at a CU boundary, since beats of a CU that was in flight are not kept.
 
 Ring reset alone. Counting the first rising ``ring_clk`` edge after ``ring_rst_n`` falls as edge 1, a shift or an
 update still acts at edges 1 and 2 and none acts from edge 3; ``ring_sdo`` is 0 after edge 3, and the chain takes
