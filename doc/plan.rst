@@ -382,8 +382,8 @@ return to idle. The core side (``mmvd_cfg_sync``) synchronizes the request, copi
 active configuration and raises its acknowledge in the same edge, and lowers it when the request is gone. After a
 core reset it waits 64 cycles and then raises a want signal until its first copy lands. Want makes the ring side
 start a transfer without reloading the holding register, so an update or a ring reset that reaches the ring side
-during the wait is in the copy. The copy is a qualified crossing: the holding register is stable while the
-request is high.
+during the wait is in the copy, except an update made while an earlier update's transfer is outstanding, which
+lands after the copy. The copy is a qualified crossing: the holding register is stable while the request is high.
 
 Clocks, resets and test
 -----------------------
