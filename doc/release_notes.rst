@@ -11,8 +11,10 @@ again. Its design, scripts and bench are those of commit 951602c.
   evaluated with the configuration active then, and a source that sends a CU's beats only after later
   descriptors are accepted is served. Results still leave in descriptor order.
 * After a core reset the core asks for its configuration copy once its 64-cycle wait has ended, so an update or a
-  ring reset during the wait reaches the first CU. The readies now rise about 100 clk cycles after the release
-  (68 before), never sooner than 64 cycles and one ``ring_clk`` period.
+  ring reset during the wait reaches the first CU, except an update made while an earlier update's transfer is
+  outstanding, which lands after the copy. With no transfer outstanding as the wait ends, the readies now rise
+  about 100 clk cycles after the release (68 before), never sooner than 64 cycles and one ``ring_clk`` period;
+  with one outstanding, the core copies it at once and they rise about 70 clk cycles after the release.
 * Streams of valid CUs keep their cycles (workload: 6,259 cycles in A0, 6,311 in B0 and C0).
 * Every revision keeps release 1.3's pins. C0's synthesis takes the higher effort, which keeps its placement
   within the utilization band at 46.17%.
