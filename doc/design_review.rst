@@ -81,7 +81,8 @@ named by their plusargs in design.json; cases are folders of tests/cases/.
        update's transfer from its edge on), ``test=xfer_ring`` (a ring reset acting at the second to the seventh
        ``ring_clk`` edge after an update's edge), each at its revision's clock; ``test=reset_core``,
        ``test=reset_ring`` and ``test=reset_min`` (no ready before 64 clk cycles and one ``ring_clk`` period
-       after the release, and an update or a ring reset during the wait reaches the first CU); ``test=ring``.
+       after a release with the ring side idle until the readies rise, the case the bench holds to that bound,
+       and an update or a ring reset during the wait reaches the first CU); ``test=ring``.
        Not reached: a ring reset acting at the first edge after an update's edge, which the port already
        ignores, and a ring reset against a transfer started by the copy request or a remembered update
        (runs/transfer_sweeps.rst)
